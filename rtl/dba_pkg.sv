@@ -11,6 +11,10 @@ package dba_pkg;
   // Pass timing
   localparam int FIRST_READ_DELAY = 8;
 
+  // Lane latencies counted from the step_valid output of pass control
+  localparam int STEP_READ_LATENCY = 3;
+  localparam int GRANT_LATENCY = 9;
+
   // Hint record towards a lane
   typedef struct packed {
     logic [8:0] row;
@@ -28,7 +32,7 @@ package dba_pkg;
   // Table access towards a lane
   typedef struct packed {
     logic write;
-    logic context;
+    logic ctx;
     logic [8:0] row;
     logic [1:0] word;
     logic [31:0] wdata;

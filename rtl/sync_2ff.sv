@@ -1,0 +1,18 @@
+// Two-flop synchronizer
+
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first;
+
+  always_ff @(posedge clk) begin
+    first <= d;
+    q <= first;
+  end
+
+endmodule
