@@ -228,7 +228,7 @@ Each DBRu port accepts one report in a cycle in which its valid and ready are hi
 
 Reports to one T-CONT from one DBRu port are written in the order of acceptance. The order of reports to one T-CONT that are accepted on different ports in the same cycle is free. A later write replaces the occupancy and the tag of an earlier one.
 
-A report reaches the pass within a bounded time. If a report is accepted at cycle c (the rising edge at which valid and ready are high) and its T-CONT's context is read at cycle c + L or later, with L at least the report-to-credit lead, the grant of that pass is computed from the report. The lead is 11 cycles at most, with no other report for the same lane in the same cycles. The testbench measures the smallest such lead and prints it as ``FIGURE report_credit_cycles``.
+A report reaches the pass within a bounded time. If a report is accepted at cycle c (the rising edge at which valid and ready are high) and its T-CONT's context is read at cycle c + a or later, with a at least the report-to-credit lead, the grant of that pass is computed from the report. The lead is 11 cycles at most, with no other report for the same lane in the same cycles. The testbench measures the smallest such lead and prints it as ``FIGURE report_credit_cycles``.
 
 A report accepted at or after its T-CONT's context read is not used in that pass. A report accepted less than the lead before the read may or may not be used in that pass. In both cases the pass never overwrites it, so the next pass uses the report's occupancy and tag.
 
@@ -241,13 +241,15 @@ A pass computes the grants of every T-CONT for one frame. A ``frame_start`` with
 - the memory clear after the last core reset has finished,
 - no pass is active.
 
-A ``frame_start`` that finds a pass active, or arrives while the memory clear runs, is ignored and counted in ``FRAME_STARTS_IGNORED``. One that arrives while ``CTRL.enable`` is clear is ignored without a count. One that arrives during a core reset has no effect.
+A ``frame_start`` that arrives while the memory clear runs, or that finds a pass active, is ignored and counted in ``FRAME_STARTS_IGNORED``, whatever ``CTRL.enable`` holds. Any other one that arrives while ``CTRL.enable`` is clear is ignored without a count. One that arrives during a core reset has no effect.
 
 When the pass starts, the engine copies ``CTRL.port_enable``, ``ALLOC_BASE``, ``CAPACITY``, ``OVERHEAD``, ``READY_WAIT`` and the ``NA_BUDGET`` registers for use by this pass. It also computes the distance D = (N - N_prev) modulo 2^16, where N_prev is the frame index of the previous pass. For the first pass after a core reset, D counts as 5.
 
-The first context read of the pass happens exactly 8 cycles after the rising edge that sampled ``frame_start``. From then on, lane l (0 to 3) reads one row every two cycles. At step k (0 to 255) it reads row r = (k + 64 l + N) modulo 256, which holds T-CONT 4 r + l. When a builder's buffer is nearly full, the pass pauses for whole steps. Without a pause the last read is 510 cycles after the first. ``PASS_CYCLES`` holds the cycles from the first read of the last finished pass to its last read, plus 2, which is 512 without pauses. The testbench prints it as ``FIGURE pass_cycles``.
+The engine has L reconciliation lanes. L is 2 in this revision, and the RTL also supports 4. Each lane holds R = 1,024 / L rows, and row r of lane l holds T-CONT L r + l. Software can tell L from the ``NA_BUDGET`` registers, since those of lanes L and above read 0.
 
-With either usual port map (each port a block of 256 consecutive T-CONTs, or port = T-CONT index modulo 4) the four grants of a step go to four different builders. Any other map may send up to four grants to one builder in a step, and the pass then pauses as needed.
+The first context read of the pass happens exactly 8 cycles after the rising edge that sampled ``frame_start``. From then on, every lane reads one row every two cycles. At step k (0 to R - 1) lane l reads row r = (k + l R / L + N) modulo R. When a builder's buffer is nearly full, the pass pauses for whole steps. Without a pause the last read is 2 R - 2 cycles after the first. ``PASS_CYCLES`` holds the cycles from the first read of the last finished pass to its last read, plus 2, which is 2 R without pauses (1,024 with two lanes, 512 with four). The testbench prints it as ``FIGURE pass_cycles``.
+
+With either usual port map (each port a block of 256 consecutive T-CONTs, or port = T-CONT index modulo 4) the L grants of a step go to L different builders. Any other map may send up to L grants to one builder in a step, and the pass then pauses as needed.
 
 A pass is active from the edge that sampled its ``frame_start`` until every grant of its last step has been handed to the builders. ``STATUS.pass_active`` shows it.
 
@@ -276,7 +278,7 @@ For T-CONT t in the pass for frame N, with distance D, the lane computes its gra
 7. The tag is aged. If d is 2 or more, the tag becomes (N - 1) modulo 4, unless a report that was not used in this pass has been written to the entry since the read. The occupancy is never changed by a pass.
 8. The prediction slots of frames N + 1, N, ..., N + 2 - min(D, 4) are cleared. Those are the slot just used and the slots of frames whose passes did not run.
 
-The lane's remaining non-assured budget for port p starts each pass at ``NA_BUDGET[l][p]``. T-CONTs are reconciled in the lane's step order. Software must provision each port so that its fixed and assured shares, the burst overhead of every served T-CONT on the port, the one-word polls, and the sum of its four lane budgets fit the frame capacity. A correctly provisioned port never has a grant cut.
+The lane's remaining non-assured budget for port p starts each pass at ``NA_BUDGET[l][p]``. T-CONTs are reconciled in the lane's step order. Software must provision each port so that its fixed and assured shares, the burst overhead of every served T-CONT on the port, the one-word polls, and the sum of its lane budgets fit the frame capacity. A correctly provisioned port never has a grant cut.
 
 Aging keeps the tag from wrapping. Together with the shift of step 1, it makes a tag read d frames after its burst count correctly for any d: a report whose burst is two or more frames before N leaves both grants in flight.
 
@@ -312,7 +314,7 @@ A stuck framer therefore never stops the other ports, the pass or AHB-Lite.
 Memory clear
 ^^^^^^^^^^^^
 
-After a core reset each lane writes zero into every row of its three memories, which takes 256 cycles. ``STATUS.ready`` is set when it has finished. The hint and report ports become ready only after that.
+After a core reset each lane writes zero into every row of its memories, which takes 256 cycles. ``STATUS.ready`` is set when it has finished. The hint and report ports become ready only after that.
 
 AHB-Lite
 --------
@@ -390,7 +392,7 @@ A write that ends with ERROR changes nothing, and a read that ends with ERROR re
    * - 0x6040 + 16 l + 4 p
      - ``NA_BUDGET[l][p]``
      - RW
-     - Bits 15:0 non-assured budget of lane l for port p in words (reset 0).
+     - Bits 15:0 non-assured budget of lane l for port p in words (reset 0). l runs from 0 to 3, and lanes L and above are absent.
    * - 0x6100
      - ``HINT_ID_DROPS``
      - RO
@@ -432,7 +434,7 @@ A write that ends with ERROR changes nothing, and a read that ends with ERROR re
      - RO
      - Counter.
 
-Unused bits read 0 and ignore writes. Counters are 32 bits wide, saturate at 2^32 - 1, count every event even when several happen in one cycle, and are cleared by a core reset and by ``CTRL.clear_counters``. Control registers take effect at once for the hint and report intakes (``ALLOC_BASE``) and at the next pass start for a pass, as described under `Passes`_. The ``NA_BUDGET`` registers of lanes that a two-lane build lacks read 0 and ignore writes.
+Unused bits read 0 and ignore writes. Counters are 32 bits wide, saturate at 2^32 - 1, count every event even when several happen in one cycle, and are cleared by a core reset and by ``CTRL.clear_counters``. Control registers take effect at once for the hint and report intakes (``ALLOC_BASE``) and at the next pass start for a pass, as described under `Passes`_. The ``NA_BUDGET`` registers of lanes L and above read 0 and ignore writes.
 
 Table accesses
 ^^^^^^^^^^^^^^

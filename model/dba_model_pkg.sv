@@ -3,11 +3,9 @@
 package dba_model_pkg;
 
   localparam int TCONTS = 1024;
-  localparam int LANES = 4;
+  localparam int MAX_LANES = 4;
   localparam int PORTS = 4;
-  localparam int ROWS = 256;
   localparam int FIRST_READ = 8;
-  localparam int LAST_STEP = 255;
 
   // Stimulus must keep a report this many cycles ahead of its T-CONT's read, or at or after it.
   localparam int REPORT_GUARD = 24;
@@ -120,15 +118,6 @@ package dba_model_pkg;
     return distance >= 2 && distance <= 5;
   endfunction
 
-  // Step at which lane t % 4 reads T-CONT t in the pass for frame n
-  function automatic int step_of(int t, logic [15:0] n);
-    return ((t / 4) - 64 * (t % 4) - int'(n)) & 255;
-  endfunction
-
-  function automatic int tcont_at(int step, int lane, logic [15:0] n);
-    return 4 * ((step + 64 * lane + int'(n)) & 255) + lane;
-  endfunction
-
   // Seeded generator, independent of $urandom
   class dba_random;
     longint unsigned state;
@@ -189,6 +178,10 @@ package dba_model_pkg;
     logic [15:0] g_last[TCONTS];
     logic [15:0] g_prev[TCONTS];
 
+    // Lane count and rows per lane
+    int lanes;
+    int rows;
+
     // Registers
     bit enable;
     logic [3:0] port_enable;
@@ -196,7 +189,7 @@ package dba_model_pkg;
     logic [15:0] capacity;
     logic [11:0] overhead;
     logic [15:0] ready_wait;
-    logic [15:0] na_budget[LANES][PORTS];
+    logic [15:0] na_budget[MAX_LANES][PORTS];
     longint unsigned counter[COUNTERS];
     logic [15:0] pass_cycles;
     bit cleared;
@@ -216,7 +209,7 @@ package dba_model_pkg;
     int pass_capacity;
     int pass_overhead;
     int pass_wait;
-    int budget[LANES][PORTS];
+    int budget[MAX_LANES][PORTS];
     int start_time[PORTS];
     int built[PORTS];
     int final_start[int];
@@ -241,7 +234,8 @@ package dba_model_pkg;
     string problems[$];
     string hazards[$];
 
-    function new();
+    function new(int lane_count = MAX_LANES);
+      set_lanes(lane_count);
       passes = 0;
       start_cycle = 0;
       end_cycle = 0;
@@ -249,7 +243,7 @@ package dba_model_pkg;
       pass_base = '0;
       pass_capacity = 0;
       pass_overhead = 0;
-      for (int l = 0; l < LANES; l++) for (int p = 0; p < PORTS; p++) budget[l][p] = 0;
+      for (int l = 0; l < MAX_LANES; l++) for (int p = 0; p < PORTS; p++) budget[l][p] = 0;
       for (int p = 0; p < PORTS; p++) begin
         start_time[p] = 0;
         built[p] = 0;
@@ -257,6 +251,31 @@ package dba_model_pkg;
         marker_pass[p] = 0;
       end
       core_reset();
+    endfunction
+
+    // Lane l holds T-CONTs l, l + L, l + 2 L and so on, one in each row
+    function void set_lanes(int lane_count);
+      lanes = lane_count;
+      rows = TCONTS / lane_count;
+      for (int l = lanes; l < MAX_LANES; l++) for (int p = 0; p < PORTS; p++) na_budget[l][p] = '0;
+    endfunction
+
+    function int last_step();
+      return rows - 1;
+    endfunction
+
+    // Cycles from the first read of a pass to its last, plus two, without pauses
+    function int pass_length();
+      return 2 * rows;
+    endfunction
+
+    // Step at which lane t % L reads T-CONT t in the pass for frame n
+    function int step_of(int t, logic [15:0] n);
+      return ((t / lanes) - (t % lanes) * (rows / lanes) - int'(n)) & (rows - 1);
+    endfunction
+
+    function int tcont_at(int step, int lane, logic [15:0] n);
+      return lanes * ((step + lane * (rows / lanes) + int'(n)) & (rows - 1)) + lane;
     endfunction
 
     // Reset and memory clear
@@ -277,7 +296,7 @@ package dba_model_pkg;
       capacity = 16'd38880;
       overhead = '0;
       ready_wait = 16'd1024;
-      for (int l = 0; l < LANES; l++) for (int p = 0; p < PORTS; p++) na_budget[l][p] = '0;
+      for (int l = 0; l < MAX_LANES; l++) for (int p = 0; p < PORTS; p++) na_budget[l][p] = '0;
       foreach (counter[i]) counter[i] = 0;
       pass_cycles = '0;
       cleared = 0;
@@ -416,7 +435,7 @@ package dba_model_pkg;
       pass_capacity = capacity;
       pass_overhead = overhead;
       pass_wait = ready_wait;
-      for (int l = 0; l < LANES; l++) for (int p = 0; p < PORTS; p++) budget[l][p] = na_budget[l][p];
+      for (int l = 0; l < lanes; l++) for (int p = 0; p < PORTS; p++) budget[l][p] = na_budget[l][p];
       for (int p = 0; p < PORTS; p++) begin
         start_time[p] = 0;
         built[p] = 0;
@@ -436,9 +455,9 @@ package dba_model_pkg;
     // Context reads due by this edge; call before the reports of the same edge
     function void tick(longint cycle);
       while (active && start_cycle + FIRST_READ + 2 * step <= cycle) begin
-        for (int l = 0; l < LANES; l++) reconcile(tcont_at(step, l, last_n), l, start_cycle + FIRST_READ + 2 * step);
+        for (int l = 0; l < lanes; l++) reconcile(tcont_at(step, l, last_n), l, start_cycle + FIRST_READ + 2 * step);
         step++;
-        if (step > LAST_STEP) finish_pass(cycle);
+        if (step > last_step()) finish_pass(cycle);
       end
       settle(cycle);
     endfunction
@@ -536,7 +555,7 @@ package dba_model_pkg;
     function void finish_pass(longint cycle);
       active = 0;
       end_cycle = cycle;
-      pass_cycles = 16'd512;
+      pass_cycles = 16'(pass_length());
       for (int p = 0; p < PORTS; p++) begin
         final_start[passes * PORTS + p] = start_time[p];
         if (!pass_port_enable[p]) continue;
@@ -682,7 +701,7 @@ package dba_model_pkg;
         A_READY_WAIT: return {16'b0, ready_wait};
         A_STATUS: begin
           // Pass activity is only known away from the ends of a pass
-          if (!(active && from_cycle >= start_cycle && till_cycle < start_cycle + FIRST_READ + 2 * LAST_STEP - 8) &&
+          if (!(active && from_cycle >= start_cycle && till_cycle < start_cycle + FIRST_READ + 2 * last_step() - 8) &&
               !(!active && from_cycle > end_cycle + 64))
             care[1] = 1'b0;
           return {last_n, 14'b0, active, cleared};
@@ -690,8 +709,10 @@ package dba_model_pkg;
         A_PASS_CYCLES: return {16'b0, pass_cycles};
         default: ;
       endcase
-      if (address >= A_NA_BUDGET && address < A_NA_BUDGET + 64)
+      if (address >= A_NA_BUDGET && address < A_NA_BUDGET + 64) begin
+        if ((address - A_NA_BUDGET) / 16 >= lanes) return '0;
         return {16'b0, na_budget[(address - A_NA_BUDGET) / 16][((address - A_NA_BUDGET) / 4) % 4]};
+      end
       if (address >= A_COUNTER && address < A_COUNTER + 64) return counter[(address - A_COUNTER) / 4];
       return '0;
     endfunction
@@ -714,7 +735,7 @@ package dba_model_pkg;
         A_CAPACITY: capacity = data[15:0];
         A_OVERHEAD: overhead = data[11:0];
         A_READY_WAIT: ready_wait = data[15:0];
-        default: if (address >= A_NA_BUDGET && address < A_NA_BUDGET + 64)
+        default: if (address >= A_NA_BUDGET && address < A_NA_BUDGET + 64 && (address - A_NA_BUDGET) / 16 < lanes)
           na_budget[(address - A_NA_BUDGET) / 16][((address - A_NA_BUDGET) / 4) % 4] = data[15:0];
       endcase
     endfunction

@@ -564,12 +564,19 @@ module recon_lane
   // Modify the row for a hint or an SLA write
   assign hint_sum = {1'b0, sla_row[64 + 16 * hint_slot +: 16]} + {1'b0, hint_words};
 
+  // Decode the word and the slot so that every select below is constant. Yosys writes a
+  // variable part-select on the left as a select at a negative offset, which Verilator misreads.
   always_comb begin
     modified_row = sla_row;
-    if (op_table) begin
-      modified_row[32 * table_hold.word[0] +: 32] = table_hold.wdata;
-    end else begin
-      modified_row[64 + 16 * hint_slot +: 16] = hint_sum[16] ? 16'hFFFF : hint_sum[15:0];
+    for (int w = 0; w < 2; w++) begin
+      if (op_table & (table_hold.word[0] == 1'(w))) begin
+        modified_row[32 * w +: 32] = table_hold.wdata;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (~op_table & (hint_slot == 2'(s))) begin
+        modified_row[64 + 16 * s +: 16] = hint_sum[16] ? 16'hFFFF : hint_sum[15:0];
+      end
     end
   end
 

@@ -17,11 +17,11 @@ model = ["macros/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dba_engine_func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dba_engine_shift.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

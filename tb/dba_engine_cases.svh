@@ -35,11 +35,11 @@
     ahb_xfer poll;
     int value;
     longint first_edge;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 60000 + 14 * pass_length;
 
     // Registers, budgets and every SLA entry, back to back
     program_registers('h0123, 38880, 6, 1024);
-    for (int l = 0; l < LANES; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, (p == 3) ? 9000 : 1800);
+    for (int l = 0; l < model.lanes; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, ((p == 3) ? 36000 : 7200) / model.lanes);
     program_block_load(20, 120, 1);
     set_ctrl(1);
     $display("progress: workload programmed at cycle %0d", cyc);
@@ -52,7 +52,7 @@
     hint_on = 1;
     report_on = 1;
     first_edge = cyc + 160;
-    frames(first_edge, 16'hFFFD, 7);
+    frames(first_edge, 16'hFFFD, 7, 2 * pass_length);
 
     // Counter reads that pass through during the passes
     while (fs_next >= 0) begin
@@ -61,17 +61,19 @@
       ahb_wait(poll);
       check(poll.finished - poll.issued < 64, "counter read during traffic", $sformatf("took %0d core cycles", poll.finished - poll.issued));
     end
-    wait_until(fs_last_edge + 560);
+    wait_until(fs_last_edge + pass_length + 48);
     quiesce();
 
     read_pass_cycles(value);
-    check(value == 512, "workload pass_cycles", $sformatf("PASS_CYCLES %0d with the block port map", value));
     $display("FIGURE pass_cycles %0d", value);
+    check(value == pass_length, "workload pass_cycles",
+          $sformatf("PASS_CYCLES %0d with the block port map, expected %0d for %0d lanes", value, pass_length, model.lanes));
     if (port_span_max > 0)
-      $display("note: at the ports the structures of step 0 and step 255 left %0d to %0d cycles apart (510 for a pass of 512)",
-               port_span_min, port_span_max);
-    $display("note: cti_ready low in %0d of %0d offered cycles during passes and %0d of %0d between passes",
-             cti_wait_pass, cti_offered_pass, cti_wait_idle, cti_offered_idle);
+      $display("note: at the ports the structures of step 0 and step %0d left %0d to %0d cycles apart (%0d for a pass of %0d)",
+               model.last_step(), port_span_min, port_span_max, pass_length - 2, pass_length);
+    $display("note: at full hint rate cti_ready was low in %0d of %0d offered cycles (%0d%%) between passes and %0d of %0d during passes",
+             cti_wait_idle, cti_offered_idle, (100 * cti_wait_idle) / (cti_offered_idle > 0 ? cti_offered_idle : 1),
+             cti_wait_pass, cti_offered_pass);
     check(passes_seen == 7, "workload passes", $sformatf("%0d passes started", passes_seen));
     check_counters("workload");
     check_entries(24, "workload");
@@ -85,25 +87,25 @@
     localparam int PASSES = 4;
     localparam int LOW = -2;
     localparam int HIGH = 15;
-    int tcont[LANES][SLOTS];
-    int used[LANES][HIGH - LOW + 1];
-    int seen[LANES][HIGH - LOW + 1];
+    int tcont[MAX_LANES][SLOTS];
+    int used[MAX_LANES][HIGH - LOW + 1];
+    int seen[MAX_LANES][HIGH - LOW + 1];
     longint first_edge;
     logic [15:0] first_n;
     report_t plan[$];
     int lead;
     logic [31:0] data;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 4000 + 8 * frame_period;
 
     // One assured T-CONT in each lane at every 28th step
     model.scoring = 0;
     first_n = 16'h0100;
-    for (int l = 0; l < LANES; l++) for (int j = 0; j < SLOTS; j++) begin
-      tcont[l][j] = tcont_at(12 + 28 * j, l, first_n);
+    for (int l = 0; l < model.lanes; l++) for (int j = 0; j < SLOTS; j++) begin
+      tcont[l][j] = model.tcont_at(12 + 28 * j, l, first_n);
       post_sla(tcont[l][j], sla_entry(0, 4000, 0, 0, tcont[l][j] / 256, 1));
     end
     set_ctrl(1);
-    for (int l = 0; l < LANES; l++) for (int i = 0; i <= HIGH - LOW; i++) begin
+    for (int l = 0; l < model.lanes; l++) for (int i = 0; i <= HIGH - LOW; i++) begin
       used[l][i] = 0;
       seen[l][i] = 0;
     end
@@ -113,17 +115,17 @@
     for (int i = 0; i < PASSES; i++) begin
       longint start;
       int serial;
-      start = first_edge + 1024 * i;
+      start = first_edge + frame_period * i;
 
-      // Baseline well ahead, then the swept report L cycles before the read
+      // Baseline well ahead, then the swept report -2 to 15 cycles before the read
       plan.delete();
-      for (int l = 0; l < LANES; l++) for (int j = 0; j < SLOTS; j++) begin
+      for (int l = 0; l < model.lanes; l++) for (int j = 0; j < SLOTS; j++) begin
         int t;
         int lead_now;
         longint read_at;
         t = tcont[l][j];
         lead_now = LOW + ((9 * (i % 2) + j + 5 * l + 4 * (i / 2)) % (HIGH - LOW + 1));
-        read_at = start + FIRST_READ + 2 * step_of(t, first_n + 16'(i));
+        read_at = start + FIRST_READ + 2 * model.step_of(t, first_n + 16'(i));
         plan.push_back('{start - 340 + 4 * (SLOTS * l + j), report_word(14'(t), 1000 + 4 * (SLOTS * l + j), int'(first_n) + i), 0});
         plan.push_back('{read_at - lead_now, report_word(14'(t), 2000 + 4 * (SLOTS * l + j) + 400 * i, int'(first_n) + i), 1});
       end
@@ -134,8 +136,8 @@
 
       wait_until(start + 1);
       serial = model.passes;
-      wait_until(start + 640);
-      for (int l = 0; l < LANES; l++) for (int j = 0; j < SLOTS; j++) begin
+      wait_until(start + pass_length + 128);
+      for (int l = 0; l < model.lanes; l++) for (int j = 0; j < SLOTS; j++) begin
         int t;
         int lead_now;
         int g;
@@ -147,7 +149,7 @@
         low_value = 1000 + 4 * (SLOTS * l + j);
         high_value = 2000 + 4 * (SLOTS * l + j) + 400 * i;
         if (g != low_value && g != high_value)
-          fail($sformatf("lead: T-CONT %0d lane %0d L=%0d granted %0d, neither the earlier report (%0d) nor the new one (%0d)",
+          fail($sformatf("lead: T-CONT %0d lane %0d lead %0d granted %0d, neither the earlier report (%0d) nor the new one (%0d)",
                          t, l, lead_now, g, low_value, high_value));
         seen[l][lead_now - LOW]++;
         if (g == high_value) used[l][lead_now - LOW]++;
@@ -157,7 +159,7 @@
     end
 
     // Reports at or after the read stay in the entry for the next pass
-    for (int l = 0; l < LANES; l++) for (int j = 0; j < SLOTS; j++) begin
+    for (int l = 0; l < model.lanes; l++) for (int j = 0; j < SLOTS; j++) begin
       int lead_now;
       int t;
       t = tcont[l][j];
@@ -173,16 +175,19 @@
     for (int value = HIGH; value >= 1; value--) begin
       bit all;
       all = 1;
-      for (int l = 0; l < LANES; l++) if (used[l][value - LOW] != seen[l][value - LOW] || seen[l][value - LOW] == 0) all = 0;
+      for (int l = 0; l < model.lanes; l++) if (used[l][value - LOW] != seen[l][value - LOW] || seen[l][value - LOW] == 0) all = 0;
       if (!all) break;
       lead = value;
     end
-    for (int value = 1; value <= HIGH; value++)
-      $display("progress: L=%0d used in lanes 0..3: %0d/%0d %0d/%0d %0d/%0d %0d/%0d", value, used[0][value - LOW], seen[0][value - LOW],
-               used[1][value - LOW], seen[1][value - LOW], used[2][value - LOW], seen[2][value - LOW], used[3][value - LOW], seen[3][value - LOW]);
+    for (int value = 1; value <= HIGH; value++) begin
+      string line;
+      line = "";
+      for (int l = 0; l < model.lanes; l++) line = {line, $sformatf(" %0d/%0d", used[l][value - LOW], seen[l][value - LOW])};
+      $display("progress: lead %0d, reports used per lane:%s", value, line);
+    end
     $display("FIGURE report_credit_cycles %0d", lead);
     check(lead <= 11, "report-to-credit lead", $sformatf("lead %0d cycles, above 11", lead));
-    pass_check("lead", $sformatf("reports at L >= %0d always used, at L <= 0 never", lead));
+    pass_check("lead", $sformatf("reports %0d or more cycles before the read always used, at or after it never", lead));
   endtask
 
   // Fixed (kind 0) and assured (kind 1) shares of a few T-CONTs
@@ -199,9 +204,25 @@
     int total[PORTS];
     watchdog_cycles = 90000;
 
+    // Step order gives the T-CONTs of every step different ports with either usual map
+    for (int k = 0; k < model.rows; k++) begin
+      bit [PORTS-1:0] block;
+      bit [PORTS-1:0] modulo;
+      block = '0;
+      modulo = '0;
+      for (int l = 0; l < model.lanes; l++) begin
+        block[model.tcont_at(k, l, 16'h0050) / 256] = 1'b1;
+        modulo[model.tcont_at(k, l, 16'h0045) % 4] = 1'b1;
+      end
+      if ($countones(block) != model.lanes || $countones(modulo) != model.lanes)
+        fail($sformatf("DR1 step order: two T-CONTs of step %0d share a port", k));
+    end
+    pass_check("DR1 step order", $sformatf("the %0d T-CONTs of every step go to %0d different ports with both usual maps",
+                                           model.lanes, model.lanes));
+
     // Port = index modulo 4 with the budget in the lane that serves the port
     program_registers(0, 65535, 0, 1024);
-    for (int l = 0; l < LANES; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, (l == p) ? 20000 + 1000 * p : 0);
+    for (int l = 0; l < model.lanes; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, (p % model.lanes == l) ? 20000 + 1000 * p : 0);
     for (int t = 0; t < TCONTS; t++) post_sla(t, sla_entry(share(t, 0), share(t, 1), 4095, 4095, t % 4, 1));
     set_ctrl(1);
     for (int t = 0; t < TCONTS; t++) dbru_plan[t % 4].push_back('{cyc + 40 + t / 4, report_word(14'(t), 100000, int'(model.last_n) + 1), 0});
@@ -219,17 +240,26 @@
               $sformatf("port %0d granted %0d non-assured words, budget %0d", p, total[p], 20000 + 1000 * p));
     end
     read_pass_cycles(value);
-    check(value == 512, "modulo map", $sformatf("PASS_CYCLES %0d", value));
-    pass_check("second review (c)", "each port used its whole lane budget with the modulo map, 512-cycle passes");
+    check(value == pass_length, "modulo map", $sformatf("PASS_CYCLES %0d, expected %0d", value, pass_length));
+    pass_check("second review (c)", $sformatf("each port used its whole lane budget with the modulo map, %0d-cycle passes", pass_length));
 
     // Every T-CONT on port 0; traffic only between passes
     program_registers(0, 38880, 4, 1024);
-    for (int l = 0; l < LANES; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, 1500);
+    for (int l = 0; l < model.lanes; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, 1500);
     for (int t = 0; t < TCONTS; t++) if (t % 4 != 0) post_sla(t, sla_entry(share(t, 0), share(t, 1), 4095, 4095, 0, 1, 1));
     ahb_drain();
+
+    // Four lanes send port 0 two grants a cycle against the one structure it takes, so every pass
+    // must pause. Two lanes send one a cycle, so the second pass holds the framer to force pauses.
     for (int f = 0; f < 2; f++) begin
       start = cyc + 20;
       frames(start, 16'h0047 + 16'(f), 1);
+      if (f == 1) begin
+        wait_until(start + 100);
+        ready_mode[0] = 2;
+        wait_cycles(300);
+        ready_mode[0] = 0;
+      end
       wait_until(start + 40);
       do begin
         wait_cycles(100);
@@ -237,11 +267,12 @@
       end while (data[1]);
       drain();
       read_pass_cycles(value);
-      check(value > 512, "DR1 one-port map pauses", $sformatf("PASS_CYCLES %0d", value));
-      $display("progress: one-port pass took %0d cycles", value);
+      $display("progress: one-port pass %0s took %0d cycles", (f == 1) ? "with a framer stall" : "with ready framers", value);
+      if (f == 1 || model.lanes > 2) check(value > pass_length, "DR1 one-port map pauses", $sformatf("PASS_CYCLES %0d", value));
+      else check(value >= pass_length, "DR1 one-port map", $sformatf("PASS_CYCLES %0d", value));
     end
     check_counters("one-port map");
-    pass_check("DR1 one-port map", "the pass paused and both maps matched the model");
+    pass_check("DR1 one-port map", "the pass paused where it had to and both maps matched the model");
 
     // Block map with traffic at full rate
     for (int t = 0; t < TCONTS; t++) post_sla(t, sla_entry(share(t, 0), share(t, 1), 4095, 4095, t / 256, 1, t % 4 != 0));
@@ -252,12 +283,12 @@
     report_on = 1;
     hint_on = 1;
     wait_frames_done();
-    wait_until(fs_last_edge + 560);
+    wait_until(fs_last_edge + pass_length + 48);
     quiesce();
     read_pass_cycles(value);
-    check(value == 512, "DR1 block map", $sformatf("PASS_CYCLES %0d", value));
+    check(value == pass_length, "DR1 block map", $sformatf("PASS_CYCLES %0d, expected %0d", value, pass_length));
     check_counters("maps");
-    pass_check("DR1 block map", "three passes in 512 cycles each with traffic, maps scoreboarded");
+    pass_check("DR1 block map", $sformatf("three passes in %0d cycles each with traffic, maps scoreboarded", pass_length));
   endtask
 
   // Backlog accounting
@@ -271,7 +302,7 @@
     longint first_edge;
     logic [15:0] first_n;
     int total;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 4000 + 14 * frame_period;
 
     program_registers(0, 38880, 8, 1024);
     first_n = 16'h7FFE;
@@ -280,7 +311,7 @@
       buffer[i] = 9000;
       post_sla(backlog_t[i], sla_entry(0, 1000, 10, 100, backlog_t[i] / 256, 1));
     end
-    for (int l = 0; l < LANES; l++) set_budget(l, 0, 500);
+    for (int l = 0; l < model.lanes; l++) set_budget(l, 0, 2000 / model.lanes);
     poll_t = 512 + 7;
     post_sla(poll_t, sla_entry(0, 100, 0, 0, 2, 1, 1));
     big_t = 768 + 2;
@@ -299,7 +330,7 @@
       int serial;
       logic [15:0] n;
       report_t plan[$];
-      start = first_edge + 1024 * f;
+      start = first_edge + frame_period * f;
       n = first_n + 16'(f);
       wait_until(start + 1);
       serial = model.passes;
@@ -313,27 +344,27 @@
         t = backlog_t[i];
         g = grant_in(t, serial - 1);
         buffer[i] -= (g < buffer[i]) ? g : buffer[i];
-        read_at = start + FIRST_READ + 2 * step_of(t, n);
+        read_at = start + FIRST_READ + 2 * model.step_of(t, n);
         if (i % 2 == 0) plan.push_back('{read_at + 1 + ((f + i) % 12), report_word(14'(t), buffer[i], int'(n)), 1});
-        else plan.push_back('{start + 560 + i, report_word(14'(t), buffer[i], int'(n)), 0});
+        else plan.push_back('{start + pass_length + 48 + i, report_word(14'(t), buffer[i], int'(n)), 0});
       end
       foreach (plan[k]) dbru_plan[0].push_back(plan[k]);
       dbru_plan[0].sort() with (item.at);
 
       // Polled T-CONT gets data to report in the fourth frame
-      if (f == 3) dbru_plan[2].push_back('{start + 600, report_word(14'(poll_t), 400, int'(n)), 0});
+      if (f == 3) dbru_plan[2].push_back('{start + pass_length + 88, report_word(14'(poll_t), 400, int'(n)), 0});
 
       // Large backlog reported two frames late
       big_buffer -= grant_in(big_t, serial - 1);
-      if (f > 0) dbru_plan[3].push_back('{start + 600, report_word(14'(big_t), big_buffer, int'(n) - 2), 0});
+      if (f > 0) dbru_plan[3].push_back('{start + pass_length + 88, report_word(14'(big_t), big_buffer, int'(n) - 2), 0});
 
-      wait_until(start + 580);
+      wait_until(start + pass_length + 68);
       if (f < 4) check(grant_in(poll_t, serial) == 1, "second review (a) poll", $sformatf("pass %0d granted %0d", f, grant_in(poll_t, serial)));
       else check(grant_in(poll_t, serial) == 100, "second review (a) assured", $sformatf("pass %0d granted %0d", f, grant_in(poll_t, serial)));
       check(grant_in(big_t, serial) == 32000, "second review (b) large backlog",
             $sformatf("pass %0d granted %0d, not 32000", f, grant_in(big_t, serial)));
     end
-    wait_until(fs_last_edge + 600);
+    wait_until(fs_last_edge + pass_length + 88);
     quiesce();
 
     // No double grant
@@ -357,9 +388,10 @@
     int c_t;
     logic [13:0] base;
     longint first_edge;
+    longint after;
     logic [15:0] n;
     int serial;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 4000 + 16 * frame_period;
 
     // Window that wraps the Alloc-ID space
     base = 14'h3F00;
@@ -385,17 +417,18 @@
     n = 16'h0010;
 
     // In-window hints for A, one per slot, and saturation of C
-    cti_plan.push_back('{cyc + 600, {hint_record(14'(a_t + int'(base)), n + 3, 1001), hint_record(14'(a_t + int'(base)), n + 2, 4000)}, 0});
-    cti_plan.push_back('{cyc + 601, {hint_record(14'(a_t + int'(base)), n + 5, 2002), hint_record(14'(a_t + int'(base)), n + 4, 3003)}, 0});
-    cti_plan.push_back('{cyc + 602, {hint_record(14'(c_t + int'(base)), n + 3, 24'hFFFFFF), hint_record(14'(c_t + int'(base)), n + 3, 24'hFFFFFF)}, 0});
+    after = cyc + pass_length + 88;
+    cti_plan.push_back('{after, {hint_record(14'(a_t + int'(base)), n + 3, 1001), hint_record(14'(a_t + int'(base)), n + 2, 4000)}, 0});
+    cti_plan.push_back('{after + 1, {hint_record(14'(a_t + int'(base)), n + 5, 2002), hint_record(14'(a_t + int'(base)), n + 4, 3003)}, 0});
+    cti_plan.push_back('{after + 2, {hint_record(14'(c_t + int'(base)), n + 3, 24'hFFFFFF), hint_record(14'(c_t + int'(base)), n + 3, 24'hFFFFFF)}, 0});
 
     // Records outside the frame window, outside the Alloc-ID window, and empty
-    cti_plan.push_back('{cyc + 603, {hint_record(14'(b_t + int'(base)), n + 1, 100), hint_record(14'(b_t + int'(base)), n + 6, 100)}, 0});
-    cti_plan.push_back('{cyc + 604, {hint_record(14'(b_t + int'(base)), n, 100), hint_record(14'(b_t + int'(base)), n + 16'h8000, 100)}, 0});
-    cti_plan.push_back('{cyc + 605, {hint_record(14'(base + 14'(TCONTS)), n + 2, 100), hint_record(14'(b_t + int'(base)), n + 2, 0)}, 0});
-    dbru_plan[1].push_back('{cyc + 606, report_word(14'(base - 14'd1), 100, 0), 0});
-    dbru_plan[1].push_back('{cyc + 607, report_word(14'(base + 14'(TCONTS)), 100, 0), 0});
-    wait_cycles(700);
+    cti_plan.push_back('{after + 3, {hint_record(14'(b_t + int'(base)), n + 1, 100), hint_record(14'(b_t + int'(base)), n + 6, 100)}, 0});
+    cti_plan.push_back('{after + 4, {hint_record(14'(b_t + int'(base)), n, 100), hint_record(14'(b_t + int'(base)), n + 16'h8000, 100)}, 0});
+    cti_plan.push_back('{after + 5, {hint_record(14'(base + 14'(TCONTS)), n + 2, 100), hint_record(14'(b_t + int'(base)), n + 2, 0)}, 0});
+    dbru_plan[1].push_back('{after + 6, report_word(14'(base - 14'd1), 100, 0), 0});
+    dbru_plan[1].push_back('{after + 7, report_word(14'(base + 14'(TCONTS)), 100, 0), 0});
+    wait_until(after + 100);
     model.settle_all();
     check_counters("after in-window and dropped hints");
     ahb_check(16'(16 * a_t + 8));
@@ -405,10 +438,10 @@
     pass_check("hint windows", "in-window hints applied per slot, others counted in HINT_FRAME_DROPS and HINT_ID_DROPS");
 
     // DR3: hint for frame N+2 in the cycle of the frame_start of pass N+1
-    cti_plan.push_back('{first_edge + 1024, {64'b0, hint_record(14'(b_t + int'(base)), n + 2, 4000)}, 1});
-    wait_until(first_edge + 1024 + 1);
+    cti_plan.push_back('{first_edge + frame_period, {64'b0, hint_record(14'(b_t + int'(base)), n + 2, 4000)}, 1});
+    wait_until(first_edge + frame_period + 1);
     serial = model.passes;
-    wait_until(first_edge + 1024 + 600);
+    wait_until(first_edge + frame_period + pass_length + 88);
     model.settle_all();
     check(model.counter[C_HINT_LATE] == 1, "DR3 model", "the model did not count the late hint");
     check_counters("DR3");
@@ -416,17 +449,18 @@
     pass_check("DR3 late hint", "hint accepted with the frame_start counted in HINT_LATE");
 
     // Skipped pass: a frame_start during pass N+2 is ignored
-    wait_until(first_edge + 2048 + 1);
+    wait_until(first_edge + 2 * frame_period + 1);
     n = 16'h0012;
-    cti_plan.push_back('{cyc + 600, {hint_record(14'(a_t + int'(base)), n + 2, 800), hint_record(14'(a_t + int'(base)), n + 4, 1200)}, 0});
-    cti_plan.push_back('{cyc + 601, {hint_record(14'(a_t + int'(base)), n + 5, 1600), hint_record(14'(c_t + int'(base)), n + 2, 400)}, 0});
-    frames(first_edge + 2048 + 200, n + 1, 1);
-    wait_until(first_edge + 2048 + 700);
+    after = cyc + pass_length + 88;
+    cti_plan.push_back('{after, {hint_record(14'(a_t + int'(base)), n + 2, 800), hint_record(14'(a_t + int'(base)), n + 4, 1200)}, 0});
+    cti_plan.push_back('{after + 1, {hint_record(14'(a_t + int'(base)), n + 5, 1600), hint_record(14'(c_t + int'(base)), n + 2, 400)}, 0});
+    frames(first_edge + 2 * frame_period + 200, n + 1, 1);
+    wait_until(first_edge + 2 * frame_period + pass_length + 188);
     check(model.counter[C_FRAME_STARTS_IGNORED] == 1, "DR13 frame_start during a pass", "the model did not count it");
-    frames(first_edge + 4096, n + 2, 4, 2048);
-    wait_until(first_edge + 4096 + 1);
+    frames(first_edge + 4 * frame_period, n + 2, 4, 2 * frame_period);
+    wait_until(first_edge + 4 * frame_period + 1);
     check(model.distance == 2, "second review (f) distance", $sformatf("D = %0d after one skipped frame", model.distance));
-    wait_until(first_edge + 4096 + 600);
+    wait_until(first_edge + 4 * frame_period + pass_length + 88);
     model.settle_all();
     check_counters("skipped pass");
     for (int t = 0; t < 3; t++) begin
@@ -440,12 +474,12 @@
     pass_check("second review (f) skipped pass", "D = 2 cleared the expired slots and shifted g_last and g_prev as the model did");
 
     // DR3 tail: four frames after the late hint there is no grant
-    wait_until(first_edge + 4096 + 2048 + 600);
+    wait_until(first_edge + 6 * frame_period + pass_length + 88);
     check(grant_count[b_t] == 0, "DR3 no grant later", $sformatf("T-CONT %0d granted %0d times", b_t, grant_count[b_t]));
 
     // Enable cleared for two frame starts, then set again
     wait_frames_done();
-    wait_until(fs_last_edge + 600);
+    wait_until(fs_last_edge + pass_length + 88);
     set_ctrl(0);
     n = fs_last_index;
     frames(cyc + 100, n + 1, 2);
@@ -459,7 +493,7 @@
     wait_until(fs_next + 1);
     check(model.distance == 5, "second review (f) enable toggled", $sformatf("D = %0d", model.distance));
     wait_frames_done();
-    wait_until(fs_last_edge + 600);
+    wait_until(fs_last_edge + pass_length + 88);
     quiesce();
     check_counters("enable toggled");
     for (int t = 0; t < 3; t++) begin
@@ -517,7 +551,7 @@
     int x_t;
     int y_t;
     int z_t;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 12000 + 12 * frame_period;
 
     // DR4: port 0 asked for twice the capacity
     program_registers(0, 38880, 10, 1024);
@@ -527,7 +561,7 @@
     watch_starts();
     frames(cyc + 100, 16'h0200, 2);
     wait_frames_done();
-    wait_until(fs_last_edge + 600);
+    wait_until(fs_last_edge + pass_length + 88);
     quiesce();
     check(model.counter[C_CAPACITY_CUTS] > 0, "DR4 cuts", "no cut in the model");
     check_counters("DR4");
@@ -538,7 +572,7 @@
     for (int i = 0; i < 16; i++) post_sla(256 + 4 * i + (i % 4), sla_entry(100, 1500, 0, 0, 1, 1));
     for (int i = 0; i < 48; i++) post_sla(320 + 2 * i + 1, sla_entry(0, 0, 100, 1000, 1, 1, 1));
     for (int i = 0; i < 8; i++) post_sla(448 + 4 * i, sla_entry(0, 0, 10, 10, 1, 1, 1));
-    for (int l = 0; l < LANES; l++) set_budget(l, 1, 2000);
+    for (int l = 0; l < model.lanes; l++) set_budget(l, 1, 8000 / model.lanes);
     ahb_drain();
     for (int i = 0; i < 16; i++) dbru_plan[1].push_back('{cyc + 10 + i, report_word(14'(256 + 4 * i + (i % 4)), 20000, 0), 0});
     for (int i = 0; i < 48; i++) dbru_plan[1].push_back('{cyc + 30 + i, report_word(14'(320 + 2 * i + 1), 50000, 0), 0});
@@ -546,9 +580,9 @@
     start = cyc + 200;
     frames(start, 16'h0204, 3);
     for (int f = 0; f < 3; f++) begin
-      wait_until(start + 1024 * f + 1);
+      wait_until(start + frame_period * f + 1);
       serial = model.passes;
-      wait_until(start + 1024 * f + 600);
+      wait_until(start + frame_period * f + pass_length + 88);
       for (int i = 0; i < 16; i++)
         check(grant_in(256 + 4 * i + (i % 4), serial) >= 1600, "DR5 assured share",
               $sformatf("T-CONT %0d granted %0d in pass %0d", 256 + 4 * i + (i % 4), grant_in(256 + 4 * i + (i % 4), serial), f));
@@ -569,7 +603,7 @@
     post_sla(y_t, sla_entry(0, 0, 4095, 4095, 2, 1));
     post_sla(z_t, sla_entry(0, 65535, 0, 0, 1, 1, 1, 1, 3, 1));
     program_registers('h3FFF, 65535, 0, 65535);
-    for (int l = 0; l < LANES; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, 65535);
+    for (int l = 0; l < model.lanes; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, 65535);
     ahb_drain();
     ahb_read(16'(16 * x_t), data);
     check(data == 32'hFFFF_FFFF, "DR11 SLA_LO read back", $sformatf("%08h", data));
@@ -582,18 +616,18 @@
     frames(start, model.last_n + 1, 2);
     wait_until(start + 1);
     serial = model.passes;
-    wait_until(start + 600);
+    wait_until(start + pass_length + 88);
     check(grant_in(x_t, serial) == 65535, "DR11 fixed 65535", $sformatf("granted %0d", grant_in(x_t, serial)));
     check(grant_in(z_t, serial) == 65535, "DR11 assured 65535", $sformatf("granted %0d", grant_in(z_t, serial)));
     check(grant_in(y_t, serial) == 65520, "DR11 rate and cap 4095", $sformatf("granted %0d, expected 65520", grant_in(y_t, serial)));
-    wait_until(start + 1024 + 600);
+    wait_until(start + frame_period + pass_length + 88);
     check(grant_in(y_t, serial + 1) == 65520, "DR11 credit refilled", $sformatf("granted %0d", grant_in(y_t, serial + 1)));
 
     // Largest overhead cuts the fixed grant to the capacity
     ahb_write(A_OVERHEAD, 4095);
     start = cyc + 100;
     frames(start, model.last_n + 1, 1);
-    wait_until(start + 600);
+    wait_until(start + pass_length + 88);
     quiesce();
     rise_check = 0;
     check_counters("DR11");
@@ -621,33 +655,34 @@
     frames(start, 16'h0300, 4);
 
     // First pass normal; port 1 has no grants and sends an end marker
-    wait_until(start + 600);
+    wait_until(start + pass_length + 88);
     check(structures_taken[1] == 1, "second review (e) end marker", $sformatf("port 1 sent %0d structures", structures_taken[1]));
 
     // Port 2 framer stuck through the second pass
     ready_mode[2] = 2;
-    wait_until(start + 1024 + 100);
+    wait_until(start + frame_period + 100);
     x = ahb_post(A_CTRL);
     ahb_wait(x);
-    check(x.finished < start + 1024 + 300, "DR7 AHB-Lite during the stall", "CTRL read did not complete");
+    check(x.finished < start + frame_period + 300, "DR7 AHB-Lite during the stall", "CTRL read did not complete");
     x = ahb_post(16'(A_COUNTER + 4 * C_PASSES_STARTED), 0, '0, 0);
     ahb_wait(x);
     table_read = ahb_post(16'(16 * 8 + 4));
     ahb_wait(table_read);
-    check(table_read.finished < start + 1024 + 1000, "DR7 table access completes", "SLA read did not complete during the stall");
-    wait_until(start + 1024 + 900);
+    check(table_read.finished < start + frame_period + pass_length + 488, "DR7 table access completes",
+          "SLA read did not complete during the stall");
+    wait_until(start + frame_period + pass_length + 388);
     check(alloc_valid[2] && structures_taken[2] == 32, "DR7 held structure presented",
           $sformatf("alloc2_valid %0d, %0d structures taken", alloc_valid[2], structures_taken[2]));
     check(structures_taken[0] == 64 && structures_taken[3] == 64, "DR7 other ports complete",
           $sformatf("ports 0 and 3 sent %0d and %0d", structures_taken[0], structures_taken[3]));
     ready_mode[2] = 0;
-    wait_until(start + 1024 + 960);
+    wait_until(start + frame_period + pass_length + 448);
     check(model.mode[2] == PORT_AFTER, "DR7 end marker", "held structure and end marker not seen");
     check(structures_taken[2] == 34, "second review (e) one end marker", $sformatf("port 2 sent %0d structures in all", structures_taken[2]));
 
     // Third pass on a normal port 2, port 3 disabled
     set_ctrl(1, 4'b0111);
-    wait_until(start + 2048 + 600);
+    wait_until(start + 2 * frame_period + pass_length + 88);
     check(model.mode[2] == PORT_NORMAL, "DR7 discard left", "port 2 did not leave discard at the pass start");
     check(structures_taken[2] == 66 && structures_taken[3] == 64, "DR7 next map",
           $sformatf("port 2 sent %0d, disabled port 3 sent %0d", structures_taken[2], structures_taken[3]));
@@ -656,13 +691,13 @@
     ready_mode[0] = 1;
     ready_low_percent = 50;
     ahb_write(A_READY_WAIT, 0);
-    wait_until(start + 3072 + 1);
+    wait_until(start + 3 * frame_period + 1);
     ready_mode[0] = 0;
     ready_mode[1] = 0;
     ready_mode[2] = 2;
-    wait_until(start + 3072 + 2000);
+    wait_until(start + 3 * frame_period + pass_length + 1488);
     ready_mode[2] = 0;
-    wait_until(start + 3072 + 2400);
+    wait_until(start + 3 * frame_period + pass_length + 1888);
     quiesce();
     check(model.counter[C_FRAMER_DROPS + 2] == 31, "DR7 FRAMER_DROPS[2]", $sformatf("model counted %0d", model.counter[C_FRAMER_DROPS + 2]));
     check_counters("framer");
@@ -684,7 +719,7 @@
 
     // Traffic on a block map
     program_registers(0, 38880, 4, 1024);
-    for (int l = 0; l < LANES; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, 1000);
+    for (int l = 0; l < model.lanes; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, 1000);
     for (int t = 0; t < TCONTS; t += 4) post_sla(t + (t / 4) % 4, sla_entry(rng.range(0, 30), rng.range(0, 60), 10, 100, t / 256, 1, 1));
     set_ctrl(1);
     pools_block();
@@ -694,7 +729,7 @@
     frames(start, 16'h0400, 3);
 
     // DR6: fabric reset while a table read waits behind the pass
-    wait_until(start + 1024 + 100);
+    wait_until(start + frame_period + 100);
     waiting = ahb_post(16'(A_CTX + 8 * 20));
     wait_cycles(40);
     check(!waiting.done, "DR6 read waits", "the table read finished during the pass");
@@ -710,14 +745,14 @@
     pass_check("DR6", "write took effect and read returned its data after the abandoned read");
 
     // DR12: fabric reset alone in mid-traffic, then an access at once
-    wait_until(start + 2048 + 300);
+    wait_until(start + 2 * frame_period + 300);
     fabric_reset_pulse();
     ahb_read(A_OVERHEAD, data);
     check(data == 4, "DR12 fabric reset", $sformatf("OVERHEAD %0d after the fabric reset, programmed 4", data));
     ahb_check(A_CTRL);
     ahb_check(16'(A_NA_BUDGET + 20));
     wait_frames_done();
-    wait_until(fs_last_edge + 560);
+    wait_until(fs_last_edge + pass_length + 48);
     quiesce();
     check_counters("fabric resets");
     pass_check("DR12 fabric reset", "passes and structures carried on, first access after it worked");
@@ -727,7 +762,7 @@
     frames(start, 16'h0410, 2);
     hint_on = 1;
     report_on = 1;
-    wait_until(start + 1024 + 150);
+    wait_until(start + frame_period + 150);
     waiting = ahb_post(16'(A_CTX + 8 * 40));
     wait_cycles(30);
     fs_next = -1;
@@ -764,7 +799,7 @@
     hint_on = 1;
     report_on = 1;
     wait_frames_done();
-    wait_until(fs_last_edge + 560);
+    wait_until(fs_last_edge + pass_length + 48);
     quiesce();
     check_counters("after reprogramming");
     check_entries(8, "after the core reset");
@@ -888,7 +923,7 @@
     for (int t = 0; t < 32; t++) post_sla(8 * t, sla_entry(10 + t, 0, 0, 0, t % 4, 1));
     set_ctrl(1);
     start = cyc + 100;
-    late_t = tcont_at(250, 1, 16'h0700);
+    late_t = model.tcont_at(model.last_step() - 5, 1, 16'h0700);
     frames(start, 16'h0700, 2);
     wait_until(start + 40);
     x = ahb_post(A_CTRL);
@@ -909,15 +944,15 @@
     list.push_back(xfer(16'(A_CTX + 8 * 8 + 4)));
     foreach (list[i]) ahb_queue.push_back(list[i]);
     ahb_wait(list[2]);
-    check(list[0].finished >= start + FIRST_READ + 2 * LAST_STEP && list[2].finished >= start + FIRST_READ + 2 * LAST_STEP,
+    check(list[0].finished >= start + FIRST_READ + 2 * model.last_step() && list[2].finished >= start + FIRST_READ + 2 * model.last_step(),
           "AHB-Lite table access waits for the pass",
           $sformatf("table accesses finished %0d and %0d cycles after the frame_start", list[0].finished - start, list[2].finished - start));
-    wait_until(start + 600);
+    wait_until(start + pass_length + 88);
     check(grant_count[late_t] == 0, "SLA write waits for the pass", "the pass used an SLA written during it");
-    wait_until(start + 1024 + 600);
+    wait_until(start + frame_period + pass_length + 88);
     check(grant_count[late_t] == 1, "SLA write after the pass", $sformatf("T-CONT %0d granted %0d times", late_t, grant_count[late_t]));
     read_pass_cycles(value);
-    check(value == 512, "AHB-Lite PASS_CYCLES", $sformatf("%0d", value));
+    check(value == pass_length, "AHB-Lite PASS_CYCLES", $sformatf("%0d, expected %0d", value, pass_length));
     pass_check("AHB-Lite pass interaction", "table accesses waited for the pass, control, status and counters did not");
 
     // Counters cleared by CTRL.clear_counters
@@ -937,7 +972,7 @@
     longint start;
     watchdog_cycles = 80000;
     modulo = rng.chance(50);
-    $display("progress: random run with the %s port map", modulo ? "modulo" : "block");
+    $display("progress: random run with the %0s port map", modulo ? "modulo" : "block");
 
     for (int round = 0; round < 3; round++) begin
       logic [63:0] entry;
@@ -946,7 +981,8 @@
       // New configuration at a quiet point
       base = rng.chance(50) ? 0 : rng.range(0, 16383);
       program_registers(base, rng.range(20000, 65535), rng.range(0, 40), rng.chance(50) ? 1024 : rng.range(200, 4000));
-      for (int l = 0; l < LANES; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, (modulo && l != p) ? 0 : rng.range(0, 6000));
+      for (int l = 0; l < model.lanes; l++) for (int p = 0; p < PORTS; p++)
+        set_budget(l, p, (modulo && p % model.lanes != l) ? 0 : rng.range(0, 6000));
       for (int t = 0; t < TCONTS; t++) begin
         if (!rng.chance(round > 0 ? 8 : 30)) continue;
         entry = sla_entry(rng.chance(20) ? rng.range(1, 80) : 0, rng.range(0, 150), rng.range(0, 200), rng.range(0, 2000),
@@ -981,12 +1017,12 @@
           wait_until(skip + 1);
           n_next = n_next + 1;
         end
-        if (f < 3) frames(start + 1024, n_next, 1);
-        wait_until(start + 1024);
-        start = start + 1024;
+        if (f < 3) frames(start + frame_period, n_next, 1);
+        wait_until(start + frame_period);
+        start = start + frame_period;
         n = n_next;
       end
-      wait_until(start - 1024 + 560);
+      wait_until(start - frame_period + pass_length + 48);
       hint_on = 0;
       report_on = 0;
       quiesce();

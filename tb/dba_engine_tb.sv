@@ -203,6 +203,10 @@ module dba_engine_tb;
   beat_t cti_plan[$];
   report_t dbru_plan[PORTS][$];
 
+  // Pass length without pauses, and a frame period that leaves 512 cycles after it
+  int pass_length = 512;
+  int frame_period = 1024;
+
   // Frame starts
   longint fs_next = -1;
   logic [15:0] fs_index = '0;
@@ -228,7 +232,7 @@ module dba_engine_tb;
   int last_grant[TCONTS];
   int last_grant_pass[TCONTS];
   longint step0_seen = -1;
-  longint step255_seen = -1;
+  longint last_step_seen = -1;
   int port_span_min = 1 << 30;
   int port_span_max = 0;
 
@@ -293,7 +297,7 @@ module dba_engine_tb;
         if (fs_last_started) begin
           passes_seen++;
           step0_seen = -1;
-          step255_seen = -1;
+          last_step_seen = -1;
         end
       end
     end
@@ -346,13 +350,13 @@ module dba_engine_tb;
     grant_count[t]++;
     last_grant[t] = s_alloc_data[p][31:16];
     last_grant_pass[t] = model.passes;
-    step = step_of(t, model.last_n);
+    step = model.step_of(t, model.last_n);
     if (step == 0 && step0_seen < 0) step0_seen = cyc;
-    if (step == LAST_STEP && step255_seen < 0) begin
-      step255_seen = cyc;
+    if (step == model.last_step() && last_step_seen < 0) begin
+      last_step_seen = cyc;
       if (step0_seen >= 0) begin
-        if (step255_seen - step0_seen < port_span_min) port_span_min = int'(step255_seen - step0_seen);
-        if (step255_seen - step0_seen > port_span_max) port_span_max = int'(step255_seen - step0_seen);
+        if (last_step_seen - step0_seen < port_span_min) port_span_min = int'(last_step_seen - step0_seen);
+        if (last_step_seen - step0_seen > port_span_max) port_span_max = int'(last_step_seen - step0_seen);
       end
     end
   endfunction
@@ -438,7 +442,7 @@ module dba_engine_tb;
   function automatic void drive_reports(longint next_edge);
     bit [3:0] lanes_used;
     lanes_used = '0;
-    for (int p = 0; p < PORTS; p++) if (dbru_busy[p]) lanes_used[tcont_from_report(dbru_data[p]) & 3] = 1'b1;
+    for (int p = 0; p < PORTS; p++) if (dbru_busy[p]) lanes_used[tcont_from_report(dbru_data[p]) % model.lanes] = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       if (dbru_busy[p]) begin
         if (dbru_plan[p].size() > 0 && dbru_plan[p][0].exact && dbru_plan[p][0].at == next_edge)
@@ -455,10 +459,10 @@ module dba_engine_tb;
         for (int attempt = 0; attempt < 8; attempt++) begin
           int t;
           t = report_pool[p][rng.range(0, report_pool[p].size() - 1)];
-          if (lanes_used[t & 3] || !report_safe(t, next_edge)) continue;
+          if (lanes_used[t % model.lanes] || !report_safe(t, next_edge)) continue;
           dbru_data[p] = make_report(t);
           dbru_busy[p] = 1;
-          lanes_used[t & 3] = 1'b1;
+          lanes_used[t % model.lanes] = 1'b1;
           break;
         end
         if (!dbru_busy[p] && rng.chance(report_odd_percent)) begin
@@ -482,9 +486,9 @@ module dba_engine_tb;
       read_at = model.read_cycle(t);
       if (read_at >= at) return read_at - at >= report_margin;
     end
-    if (fs_now >= 0 && fs_now + FIRST_READ + 2 * step_of(t, fs_now_index) - at < report_margin) return 0;
+    if (fs_now >= 0 && fs_now + FIRST_READ + 2 * model.step_of(t, fs_now_index) - at < report_margin) return 0;
     if (fs_next < 0) return 1;
-    read_at = fs_next + FIRST_READ + 2 * step_of(t, fs_index);
+    read_at = fs_next + FIRST_READ + 2 * model.step_of(t, fs_index);
     return read_at - at >= report_margin;
   endfunction
 
@@ -765,9 +769,36 @@ module dba_engine_tb;
     $display("progress: core ready %0d cycles after the core reset pin rose", x.finished - core_rise_cyc);
   endtask
 
+  // Find the lane count from the NA_BUDGET registers that keep a written value
+  task automatic find_lanes();
+    ahb_xfer x;
+    logic [31:0] data;
+    int count;
+    for (int l = 0; l < MAX_LANES; l++) x = ahb_post(16'(A_NA_BUDGET + 16 * l), 1, 32'h5A00 + l);
+    count = 0;
+    for (int l = 0; l < MAX_LANES; l++) begin
+      ahb_read(16'(A_NA_BUDGET + 16 * l), data, 0);
+      if (data != 0 && data != 32'h5A00 + l)
+        fail($sformatf("NA_BUDGET[%0d][0] reads %08h after a write of %08h", l, data, 32'h5A00 + l));
+      if (data != 0 && count != l)
+        fail($sformatf("NA_BUDGET[%0d][0] keeps its value although lane %0d reads 0", l, count));
+      if (data != 0) count++;
+    end
+    if (count != 2 && count != 4) fail($sformatf("NA_BUDGET registers show %0d lanes, and only 2 and 4 are supported", count));
+    model.set_lanes(count);
+    pass_length = model.pass_length();
+    frame_period = pass_length + 512;
+
+    // Restore the reset values
+    for (int l = 0; l < MAX_LANES; l++) x = ahb_post(16'(A_NA_BUDGET + 16 * l), 1, 0);
+    ahb_wait(x);
+    $display("progress: %0d lanes of %0d rows, passes of %0d cycles, frames every %0d cycles", model.lanes, model.rows,
+             pass_length, frame_period);
+  endtask
+
   // Frame schedule
-  task automatic frames(longint first_edge, logic [15:0] first_index, int count, int period = 1024);
-    fs_period = period;
+  task automatic frames(longint first_edge, logic [15:0] first_index, int count, int period = 0);
+    fs_period = (period > 0) ? period : frame_period;
     fs_index = first_index;
     fs_left = count;
     fs_next = first_edge;
@@ -889,6 +920,7 @@ module dba_engine_tb;
     core_rise_cyc = cyc;
     fabric_rise_h = hcyc;
     wait_core_ready();
+    find_lanes();
 
     case (test)
       "workload": test_workload();
