@@ -3,7 +3,7 @@
 module dba_engine
   import dba_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic core_clk,
   input  logic ahb_hclk,
