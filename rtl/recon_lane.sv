@@ -218,7 +218,6 @@ module recon_lane
   logic grant_live;
   logic [14:0] credit_borrow;
   logic [13:0] credit_left;
-  logic [15:0] budget_left;
   logic pass_write;
   logic [FILE_BITS-1:0] pass_file;
   logic pass_age;
@@ -751,12 +750,14 @@ module recon_lane
     end
   end
 
-  // Take the non-assured part out of the port budget before the next step's limit stage
-  assign budget_left = budget[limit_carry.port] - limit_na;
-
+  // Take the non-assured part out of the port budget before the next step's limit stage. Each port
+  // has its own subtractor, so the port select drives only the clock-gate enables.
   for (genvar p = 0; p < PORTS; p++) begin : gen_budget
     logic budget_clk;
     logic [WORD_BITS-1:0] remaining;
+    logic [WORD_BITS-1:0] budget_left;
+
+    assign budget_left = remaining - limit_na;
 
     clock_gate u_gate (
       .clk(clk),
