@@ -202,7 +202,7 @@
     logic [31:0] data;
     longint start;
     int total[PORTS];
-    watchdog_cycles = 90000;
+    watchdog_cycles = 160000;
 
     // Step order gives the T-CONTs of every step different ports with either usual map
     for (int k = 0; k < model.rows; k++) begin
@@ -243,36 +243,55 @@
     check(value == pass_length, "modulo map", $sformatf("PASS_CYCLES %0d, expected %0d", value, pass_length));
     pass_check("second review (c)", $sformatf("each port used its whole lane budget with the modulo map, %0d-cycle passes", pass_length));
 
-    // Every T-CONT on port 0; traffic only between passes
+    // Every T-CONT on one port, port 0 first; traffic only between passes
     program_registers(0, 38880, 4, 1024);
     for (int l = 0; l < model.lanes; l++) for (int p = 0; p < PORTS; p++) set_budget(l, p, 1500);
     for (int t = 0; t < TCONTS; t++) if (t % 4 != 0) post_sla(t, sla_entry(share(t, 0), share(t, 1), 4095, 4095, 0, 1, 1));
     ahb_drain();
 
-    // Four lanes send port 0 two grants a cycle against the one structure it takes, so every pass
-    // must pause. Two lanes send one a cycle, so the second pass holds the framer to force pauses.
-    for (int f = 0; f < 2; f++) begin
-      start = cyc + 20;
-      frames(start, 16'h0047 + 16'(f), 1);
-      if (f == 1) begin
-        wait_until(start + 100);
-        ready_mode[0] = 2;
-        wait_cycles(300);
-        ready_mode[0] = 0;
+    // Four lanes send the port two grants a cycle against the one structure it takes, so every pass
+    // must pause. Two lanes send one a cycle, so a framer stall forces the pauses. Ports 1 to 3 serve
+    // every T-CONT in the first half of the steps and a sparse set in the second, where a step hands
+    // the port anything from none to all of its grants, and a second stall fills the buffer there.
+    for (int port = 0; port < PORTS; port++) begin
+      if (port > 0) begin
+        for (int t = 0; t < TCONTS; t++) begin
+          logic [63:0] entry;
+          entry = sla_shadow[t];
+          entry[57:56] = 2'(port);
+          entry[58] = model.step_of(t, model.last_n + 16'd1) < model.rows / 2 || rng.chance(60);
+          post_sla(t, entry);
+        end
+        ahb_drain();
       end
-      wait_until(start + 40);
-      do begin
-        wait_cycles(100);
-        ahb_read(A_STATUS, data, 0);
-      end while (data[1]);
-      drain();
-      read_pass_cycles(value);
-      $display("progress: one-port pass %0s took %0d cycles", (f == 1) ? "with a framer stall" : "with ready framers", value);
-      if (f == 1 || model.lanes > 2) check(value > pass_length, "DR1 one-port map pauses", $sformatf("PASS_CYCLES %0d", value));
-      else check(value >= pass_length, "DR1 one-port map", $sformatf("PASS_CYCLES %0d", value));
+      for (int f = (port == 0) ? 0 : 1; f < 2; f++) begin
+        start = cyc + 20;
+        frames(start, (port == 0) ? 16'h0047 + 16'(f) : model.last_n + 16'd1, 1);
+        if (f == 1) begin
+          wait_until(start + 100);
+          ready_mode[port] = 2;
+          wait_cycles(300);
+          ready_mode[port] = 0;
+          wait_until(start + 950);
+          ready_mode[port] = 2;
+          wait_cycles(300);
+          ready_mode[port] = 0;
+        end
+        wait_until(start + 40);
+        do begin
+          wait_cycles(100);
+          ahb_read(A_STATUS, data, 0);
+        end while (data[1]);
+        drain();
+        read_pass_cycles(value);
+        $display("progress: one-port pass on port %0d %0s took %0d cycles", port, (f == 1) ? "with a framer stall" : "with ready framers",
+                 value);
+        if (f == 1 || model.lanes > 2) check(value > pass_length, "DR1 one-port map pauses", $sformatf("port %0d PASS_CYCLES %0d", port, value));
+        else check(value >= pass_length, "DR1 one-port map", $sformatf("PASS_CYCLES %0d", value));
+      end
     end
     check_counters("one-port map");
-    pass_check("DR1 one-port map", "the pass paused where it had to and both maps matched the model");
+    pass_check("DR1 one-port map", "on every port the pass paused where it had to and the structures matched the model");
 
     // Block map with traffic at full rate
     for (int t = 0; t < TCONTS; t++) post_sla(t, sla_entry(share(t, 0), share(t, 1), 4095, 4095, t / 256, 1, t % 4 != 0));
@@ -391,7 +410,7 @@
     longint after;
     logic [15:0] n;
     int serial;
-    watchdog_cycles = 4000 + 16 * frame_period;
+    watchdog_cycles = 6000 + 22 * frame_period;
 
     // Window that wraps the Alloc-ID space
     base = 14'h3F00;
@@ -504,7 +523,58 @@
       ahb_check(16'(A_CTX + 8 * tc + 4));
     end
     pass_check("DR3 and second review (f)", "late hint gave no grant four frames on, distance rule matched after both kinds of skipped pass");
+
+    // Hints of 32768 words and more, and saturated ones, in every slot of T-CONTs spread over the rows of each lane
+    program_registers(base, 65535, 0, 1024);
+    for (int i = 0; i < 4 * model.lanes; i++) post_sla(large_tcont(i), sla_entry(0, 65535, 0, 0, i % PORTS, 1));
+    ahb_drain();
+    n = model.last_n;
+    after = cyc + 20;
+    for (int i = 0; i < 4 * model.lanes; i++) for (int k = 2; k <= 5; k++) begin
+      logic [13:0] id;
+      id = 14'(large_tcont(i) + int'(base));
+      if (k - 2 == i % 4) cti_plan.push_back('{after, {hint_record(id, n + 16'(k), 24'hFFFFFF), hint_record(id, n + 16'(k), 24'hFFFFFF)}, 0});
+      else cti_plan.push_back('{after, {hint_record(id, n + 16'(k), 7), hint_record(id, n + 16'(k), 4 * large_words(i, k) - 9)}, 0});
+      after++;
+    end
+    wait_until(after + 100);
+    model.settle_all();
+    for (int i = 0; i < 4 * model.lanes; i++) begin
+      ahb_check(16'(16 * large_tcont(i) + 8));
+      ahb_check(16'(16 * large_tcont(i) + 12));
+    end
+
+    // Grants cut at the capacity are judged from g_last in the context
+    first_edge = cyc + HINT_WINDOW + 100;
+    frames(first_edge, n + 1, 4);
+    for (int f = 0; f < 4; f++) begin
+      wait_until(first_edge + f * frame_period + pass_length + 88);
+      for (int i = 0; i < 4 * model.lanes; i++) begin
+        logic [31:0] data;
+        int expected;
+        expected = (f == i % 4) ? 65535 : large_words(i, f + 2);
+        ahb_read(16'(A_CTX + 8 * large_tcont(i) + 4), data);
+        check(data[15:0] == 16'(expected), "large hint granted",
+              $sformatf("T-CONT %0d granted %0d in the pass for frame %0d, expected %0d", large_tcont(i), data[15:0], n + 16'(f + 1), expected));
+      end
+    end
+    quiesce();
+    check_counters("large hints");
+    for (int i = 0; i < 4 * model.lanes; i++) begin
+      ahb_check(16'(16 * large_tcont(i) + 8));
+      ahb_check(16'(16 * large_tcont(i) + 12));
+    end
+    pass_check("large hints", "slots of 32768 words and more and saturated slots read back and granted in every lane");
   endtask
+
+  // T-CONT i of the large hints, four in each lane at rows a quarter apart, and the words of its hint for frame N + k
+  function automatic int large_tcont(int i);
+    return model.lanes * ((model.rows / 4) * (i / model.lanes) + 37 + i / model.lanes) + i % model.lanes;
+  endfunction
+
+  function automatic int large_words(int i, int k);
+    return 32768 + 4096 * (k - 2) + 700 * (i % 4) + 37 * (i / 4) + 5;
+  endfunction
 
   // Capacity, provisioning and the largest SLA values
   longint structure_starts[PORTS];
@@ -543,6 +613,11 @@
     join_none
   endtask
 
+  // T-CONT i of the overload set of port p, spread over the lanes
+  function automatic int overload_tcont(int p, int i);
+    return 256 * p + 4 * i + (i + p) % 4;
+  endfunction
+
   task automatic test_capacity();
     longint start;
     longint cuts;
@@ -551,11 +626,11 @@
     int x_t;
     int y_t;
     int z_t;
-    watchdog_cycles = 12000 + 12 * frame_period;
+    watchdog_cycles = 30000 + 20 * frame_period;
 
-    // DR4: port 0 asked for twice the capacity
+    // DR4: every port asked for twice the capacity
     program_registers(0, 38880, 10, 1024);
-    for (int i = 0; i < 64; i++) post_sla(4 * i, sla_entry(1215, 0, 0, 0, 0, 1, i % 2));
+    for (int p = 0; p < PORTS; p++) for (int i = 0; i < 64; i++) post_sla(overload_tcont(p, i), sla_entry(1215, 0, 0, 0, p, 1, i % 2));
     set_ctrl(1);
     capacity_now = 38880;
     watch_starts();
@@ -565,10 +640,25 @@
     quiesce();
     check(model.counter[C_CAPACITY_CUTS] > 0, "DR4 cuts", "no cut in the model");
     check_counters("DR4");
-    pass_check("DR4 overload", $sformatf("start times rose, no grant past 38880, no zero size, %0d cuts counted", model.counter[C_CAPACITY_CUTS]));
+    pass_check("DR4 overload", $sformatf("on every port start times rose, no grant past 38880, no zero size, %0d cuts counted",
+                                          model.counter[C_CAPACITY_CUTS]));
+
+    // Grants of 4096 words and more on every port, within the capacity
+    for (int p = 0; p < PORTS; p++) for (int i = 0; i < 64; i++) post_sla(overload_tcont(p, i), sla_entry(0, 0, 0, 0, 0, 0));
+    for (int p = 0; p < PORTS; p++) for (int i = 0; i < 6; i++)
+      post_sla(overload_tcont(p, 10 * i + 3), sla_entry(4096 + 512 * i + 64 * p + 5 * i + 1, 0, 0, 0, p, 1, 0, i % 2, i % 4));
+    ahb_drain();
+    cuts = model.counter[C_CAPACITY_CUTS];
+    frames(cyc + 100, model.last_n + 1, 1);
+    wait_frames_done();
+    wait_until(fs_last_edge + pass_length + 88);
+    quiesce();
+    check(model.counter[C_CAPACITY_CUTS] == cuts, "large grants fit", "the model cut a grant");
+    check_counters("large grants");
+    pass_check("large grants", "six grants of 4097 to 6874 words on every port, start times scoreboarded");
 
     // DR5 and second review (d): assured, best effort and polls on port 1 with overhead
-    for (int i = 0; i < 64; i++) post_sla(4 * i, sla_entry(0, 0, 0, 0, 0, 0));
+    for (int p = 0; p < PORTS; p++) for (int i = 0; i < 6; i++) post_sla(overload_tcont(p, 10 * i + 3), sla_entry(0, 0, 0, 0, 0, 0));
     for (int i = 0; i < 16; i++) post_sla(256 + 4 * i + (i % 4), sla_entry(100, 1500, 0, 0, 1, 1));
     for (int i = 0; i < 48; i++) post_sla(320 + 2 * i + 1, sla_entry(0, 0, 100, 1000, 1, 1, 1));
     for (int i = 0; i < 8; i++) post_sla(448 + 4 * i, sla_entry(0, 0, 10, 10, 1, 1, 1));
@@ -643,7 +733,8 @@
     longint start;
     ahb_xfer x;
     ahb_xfer table_read;
-    watchdog_cycles = 20000;
+    int wait_value;
+    watchdog_cycles = 20000 + 4 * frame_period;
 
     program_registers(0, 38880, 2, 64);
     for (int p = 0; p < PORTS; p++) begin
@@ -702,6 +793,38 @@
     check(model.counter[C_FRAMER_DROPS + 2] == 31, "DR7 FRAMER_DROPS[2]", $sformatf("model counted %0d", model.counter[C_FRAMER_DROPS + 2]));
     check_counters("framer");
     pass_check("DR7 and second review (e)", "held structure kept, one end marker with last, 31 drops, READY_WAIT 0 waits");
+
+    // Wait boundary on every port: one cycle short twice, then exactly the wait early in the pass
+    wait_value = 40;
+    ahb_write(A_READY_WAIT, wait_value);
+    for (int i = 0; i < 32; i++) post_sla(256 + 8 * i + (i % 4), sla_entry(30 + i, 0, 0, 0, 1, 1, i % 2, 0, i % 4));
+    set_ctrl(1);
+    for (int f = 0; f < 4; f++) begin
+      longint drops[PORTS];
+      start = cyc + 100;
+      frames(start, model.last_n + 1, 1);
+      wait_until(start + 1);
+      for (int p = 0; p < PORTS; p++) begin
+        drops[p] = model.counter[C_FRAMER_DROPS + p];
+        stall_after[p] = structures_taken[p] + ((f == 1) ? 12 : 2);
+        stall_cycles[p] = (f == 3) ? 0 : (f == 2) ? wait_value : wait_value - 1;
+      end
+      wait_until(start + pass_length + 88);
+      for (int p = 0; p < PORTS; p++) begin
+        check(stall_cycles[p] == 0, "framer wait stall applied", $sformatf("port %0d stall not finished in pass %0d", p, f));
+        if (f == 2) check(model.mode[p] == PORT_AFTER, "framer wait expired at READY_WAIT",
+                          $sformatf("port %0d: held structure and end marker not both taken after a stall of %0d cycles", p, wait_value));
+        else check(model.mode[p] == PORT_NORMAL && model.counter[C_FRAMER_DROPS + p] == drops[p], "framer wait not expired",
+                   $sformatf("port %0d entered discard after a stall of %0d cycles", p, (f == 3) ? 0 : wait_value - 1));
+      end
+      $display("progress: wait boundary pass %0d, stalls of %0d cycles, framer drops %0d %0d %0d %0d", f,
+               (f == 3) ? 0 : (f == 2) ? wait_value : wait_value - 1, model.counter[C_FRAMER_DROPS], model.counter[C_FRAMER_DROPS + 1],
+               model.counter[C_FRAMER_DROPS + 2], model.counter[C_FRAMER_DROPS + 3]);
+    end
+    quiesce();
+    check_counters("framer wait boundary");
+    pass_check("framer wait boundary", $sformatf("stalls of %0d cycles dropped nothing, %0d cycles entered discard on every port",
+                                                 wait_value - 1, wait_value));
   endtask
 
   // Resets
@@ -803,6 +926,28 @@
     quiesce();
     check_counters("after reprogramming");
     check_entries(8, "after the core reset");
+
+    // Core reset falling across a register read, then a table read, one hclk step at a time
+    watchdog_cycles = cyc + 30000;
+    for (int kind = 0; kind < 2; kind++) for (int offset = 0; offset < ((kind == 0) ? 7 : 12); offset++) begin
+      ahb_xfer probe;
+      logic [15:0] address;
+      logic [31:0] earlier;
+      earlier = 32'(30000 + 16 * kind + offset);
+      address = (kind == 0) ? 16'(A_CAPACITY) : 16'(16 * (4 * offset + 40 + kind));
+      ahb_write(address, earlier);
+      probe = ahb_post(address, 0, '0, 0);
+      while (probe.hissued == 0 && !probe.done) @(hedge_event);
+      core_reset_pulse(10, probe.hissued + offset);
+      ahb_wait(probe);
+      if (!probe.error)
+        check(probe.rdata == earlier || probe.rdata == ((kind == 0) ? 32'd38880 : 32'd0), "read across the core reset",
+              $sformatf("%s ended OKAY with %08h, neither %08h nor the reset value", probe.describe(), probe.rdata, earlier));
+      $display("progress: core reset %0d hclk cycles into the data phase of a %s read: %s after %0d wait states", offset,
+               (kind == 0) ? "register" : "table", probe.error ? "ERROR" : "OKAY", probe.waits);
+      wait_core_ready();
+    end
+    pass_check("core reset sweep", "reads caught by a core reset ended with ERROR, or OKAY with data from before or after the reset");
   endtask
 
   // AHB-Lite slave

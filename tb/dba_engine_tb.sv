@@ -148,6 +148,7 @@ module dba_engine_tb;
   core_state_t core_state = CORE_RESET;
   bit core_pin_low = 1;
   longint core_fall_cyc = 0;
+  longint core_fall_h = 0;
   longint core_rise_cyc = 64'h7FFF_FFFF_FFFF;
   // 0 must end with ERROR, 1 reset arriving, 2 normal, 3 memory clear ending
   int core_access = 1;
@@ -183,6 +184,11 @@ module dba_engine_tb;
   int report_margin = 64;
   int ready_mode[PORTS] = '{default: 0};
   int ready_low_percent = 30;
+
+  // Timed framer stall: ready low for stall_cycles edges once a structure is presented after stall_after are taken
+  int stall_cycles[PORTS] = '{default: 0};
+  longint stall_after[PORTS] = '{default: 0};
+  bit stall_on[PORTS] = '{default: 0};
 
   // Port drivers
   bit cti_busy = 0;
@@ -431,6 +437,13 @@ module dba_engine_tb;
 
     // Framers
     for (int p = 0; p < PORTS; p++) begin
+      if (stall_cycles[p] > 0 && (stall_on[p] || (alloc_valid[p] && structures_taken[p] >= stall_after[p]))) begin
+        stall_on[p] = 1;
+        stall_cycles[p]--;
+        alloc_ready[p] = 1'b0;
+        continue;
+      end
+      stall_on[p] = 0;
       case (ready_mode[p])
         0: alloc_ready[p] = 1'b1;
         1: alloc_ready[p] = !(alloc_ready[p] && rng.chance(ready_low_percent));
@@ -610,6 +623,7 @@ module dba_engine_tb;
   function automatic void ahb_finish(ahb_xfer x);
     bit must_error;
     bit may_error;
+    bit arriving;
     logic [31:0] expected;
     logic [31:0] care;
     x.rdata = h_rdata_s;
@@ -630,11 +644,15 @@ module dba_engine_tb;
     end else if (error_waits != 0) fail($sformatf("%s: hresp high in a wait state of an OKAY response", x.describe()));
 
     // Expected outcome
-    must_error = model.access_error(x.address, x.write, x.size) || core_access == 0;
-    may_error = must_error || core_access == 1 || core_access == 3;
+    // The fabric side sees a core reset within three hclk edges of the pin, as the core does in three core edges
+    arriving = core_access == 1 || (core_state != CORE_RUN && hcyc <= core_fall_h + 3);
+    must_error = model.access_error(x.address, x.write, x.size) || (core_access == 0 && !arriving);
+    may_error = must_error || arriving || core_access == 3;
     if (x.error && !may_error) fail($sformatf("%s: unexpected ERROR", x.describe()));
-    if (!x.error && must_error) fail($sformatf("%s: OKAY where ERROR is required (core access state %0d)", x.describe(), core_access));
-    if (x.error || core_access == 1) return;
+    if (!x.error && must_error)
+      fail($sformatf("%s: OKAY where ERROR is required (core access state %0d, finished %0d hclk and %0d core cycles after the core reset pin fell)",
+                     x.describe(), core_access, hcyc - core_fall_h, cyc - core_fall_cyc));
+    if (x.error || arriving) return;
     if (model.is_table(x.address) && model.any_pass && model.start_cycle > x.issued && model.start_cycle <= x.finished)
       fail($sformatf("%s: a pass started while the table access was in flight, so its order is free", x.describe()));
     if (x.write) model.write(x.address, x.wdata);
@@ -709,10 +727,15 @@ module dba_engine_tb;
   endtask
 
   // Resets, changed a quarter period after an edge
-  task automatic core_reset_pulse(int low_cycles = 10);
+  task automatic core_reset_pulse(int low_cycles = 10, longint at_h = -1);
     longint fall_h;
-    @(edge_event);
-    #(period_ns / 4.0);
+    if (at_h >= 0) begin
+      while (hcyc < at_h) @(hedge_event);
+      #(hclk_ns / 4.0);
+    end else begin
+      @(edge_event);
+      #(period_ns / 4.0);
+    end
     core_rst_n = 1'b0;
     core_pin_low = 1;
     core_fall_cyc = cyc;
@@ -722,6 +745,7 @@ module dba_engine_tb;
     model.core_reset();
     for (int t = 0; t < TCONTS; t++) sla_shadow[t] = '0;
     fall_h = hcyc;
+    core_fall_h = hcyc;
     wait_cycles(low_cycles);
     while (hcyc < fall_h + 5) @(hedge_event);
     @(edge_event);
