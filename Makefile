@@ -1,0 +1,133 @@
+# DBA engine build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+WORK := $(CURDIR)/build/flow
+STAMPS := $(WORK)/stamps/$(FLOW_VARIANT)
+RESULTS := $(WORK)/results/asap7/dba_engine/$(FLOW_VARIANT)
+REPORTS := $(WORK)/reports/asap7/dba_engine/$(FLOW_VARIANT)
+LOGS := $(WORK)/logs/asap7/dba_engine/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 and DFFLQx4 have no scan
+# twin, and the RVT buffers serve only as the SDC's board driver.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+
+# Stage hashes: a stage reruns when the content of its inputs changes, whatever their dates. Each
+# hash chains the one before, and config.mk counts without its include lines, so that a stage's
+# settings file reruns that stage and the ones after it only.
+RTL_FILES := $(or $(VERILOG_FILES),$(shell python3 scripts/design_files.py files 2>/dev/null))
+chain_hash = $(shell (echo $(1); grep -hv '^include' $(2) /dev/null) | sha256sum | cut -c1-16)
+SYNTH_HASH := $(call chain_hash,synth,$(RTL_FILES) flow/config.mk flow/synth.mk constraints/func.sdc \
+  constraints/common.sdc)
+FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH),flow/floorplan.mk flow/floorplan_pre.tcl flow/sdc_strict.tcl \
+  flow/scan_swap.tcl flow/outline.tcl flow/pins.tcl flow/pin_edges.tcl flow/floorplan_post.tcl \
+  flow/macro_place.tcl flow/macro_check.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_check.tcl)
+GPL_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/place.mk flow/scan_stitch.tcl scripts/scan_netlist.tcl)
+PLACE_HASH := $(call chain_hash,$(GPL_HASH),flow/fence_release.tcl flow/place_post.tcl)
+CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl)
+ROUTE_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_post.tcl)
+FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/final_pre.tcl)
+
+# A stamp is stale when its database is gone
+stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
+
+.PHONY: all synth floorplan gpl place place-check check-cases flow-checks early bench ci \
+  cts route final gds signoff force clean-flow
+
+all: place
+
+force:
+
+synth: $(STAMPS)/synth-$(SYNTH_HASH)
+$(STAMPS)/synth-$(SYNTH_HASH): $(call stale,1_synth.odb)
+	@echo "== synthesis ($(SYNTH_HASH))"
+	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
+	rm -f $(STAMPS)/synth-* $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	DBA_DB=$(RESULTS)/1_synth.odb $(OPENROAD) -exit -no_splash scripts/cell_report.tcl \
+	  | tee $(REPORTS)/synth_cells.txt
+	mkdir -p $(STAMPS) && touch $@
+
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): $(call stale,2_floorplan.odb) | $(STAMPS)/synth-$(SYNTH_HASH)
+	@echo "== floorplan ($(FLOORPLAN_HASH))"
+	rm -f $(STAMPS)/floorplan-* $(RESULTS)/2_*
+	$(ORFS) do-floorplan
+	mkdir -p $(STAMPS) && touch $@
+
+gpl: $(STAMPS)/gpl-$(GPL_HASH)
+$(STAMPS)/gpl-$(GPL_HASH): $(call stale,3_3_place_gp.odb) | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	@echo "== global placement and scan ($(GPL_HASH))"
+	rm -f $(STAMPS)/gpl-* $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(STAMPS) && touch $@
+
+place: $(STAMPS)/place-$(PLACE_HASH)
+$(STAMPS)/place-$(PLACE_HASH): $(call stale,3_place.odb) | $(STAMPS)/gpl-$(GPL_HASH)
+	@echo "== repair and detailed placement ($(PLACE_HASH))"
+	rm -f $(STAMPS)/place-* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	DBA_DB=$(RESULTS)/3_place.odb $(OPENROAD) -exit -no_splash scripts/cell_report.tcl \
+	  | tee $(REPORTS)/place_cells.txt
+	mkdir -p $(STAMPS) && touch $@
+
+# Checks on a placed database: DB=... picks another one
+DB ?= $(if $(wildcard $(STAMPS)/place-$(PLACE_HASH)),$(RESULTS)/3_place.odb,$(RESULTS)/3_3_place_gp.odb)
+
+place-check: gpl
+	DBA_DB=$(DB) DBA_SETTINGS=flow/config.mk $(OPENROAD) -exit -no_splash scripts/place_check.tcl \
+	  | tee $(REPORTS)/place_check.txt
+
+check-cases: gpl
+	scripts/run_cases.sh $(DB)
+
+flow-checks: gpl
+	FLOW_HOME=$(FLOW_HOME) DBA_DB=$(DB) $(OPENROAD) -exit -no_splash scripts/check_sdc.tcl | tee $(REPORTS)/sdc_check.txt
+
+early: gpl
+	$(SIGNOFF) run signoff/dba_engine.toml --early $(DB)
+
+bench:
+	$(SIGNOFF) run signoff/dba_engine.toml --only lock,design,bench,mutants
+
+ci: bench gpl flow-checks place-check check-cases early
+
+cts: $(STAMPS)/cts-$(CTS_HASH)
+$(STAMPS)/cts-$(CTS_HASH): $(call stale,4_cts.odb) | $(STAMPS)/place-$(PLACE_HASH)
+	@echo "== clock tree ($(CTS_HASH))"
+	rm -f $(STAMPS)/cts-* $(RESULTS)/4_*
+	$(ORFS) do-cts
+	mkdir -p $(STAMPS) && touch $@
+
+route: $(STAMPS)/route-$(ROUTE_HASH)
+$(STAMPS)/route-$(ROUTE_HASH): $(call stale,5_route.odb) | $(STAMPS)/cts-$(CTS_HASH)
+	@echo "== routing ($(ROUTE_HASH))"
+	rm -f $(STAMPS)/route-* $(RESULTS)/5_*
+	$(ORFS) do-route
+	mkdir -p $(STAMPS) && touch $@
+
+final: $(STAMPS)/final-$(FINAL_HASH)
+$(STAMPS)/final-$(FINAL_HASH): $(call stale,6_final.odb) | $(STAMPS)/route-$(ROUTE_HASH)
+	@echo "== fill and final report ($(FINAL_HASH))"
+	rm -f $(STAMPS)/final-* $(RESULTS)/6_*
+	$(ORFS) do-finish
+	mkdir -p $(STAMPS) && touch $@
+
+gds: final
+	$(ORFS) do-gds
+
+signoff:
+	@echo "signoff: not implemented yet, the flow has not been run to GDS"
+	@exit 1
+
+clean-flow:
+	rm -rf $(WORK)

@@ -1,0 +1,31 @@
+# Floorplan, macro placement and power grid settings
+
+# Outline, pins and scan swap
+export PRE_FLOORPLAN_TCL = $(DBA_FLOW)/floorplan_pre.tcl
+export FOOTPRINT_TCL = $(DBA_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DBA_FLOW)/floorplan_post.tcl
+export DBA_UTILIZATION = 52
+export DBA_CHANNEL = 4.0
+export DBA_HALO = 2.0
+export DBA_SLIVER = 5.0
+
+# Timing repair margins: setup is met with 50 ps to spare at the 1.30 ns base period
+export SETUP_SLACK_MARGIN = 50
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(DBA_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(DBA_FLOW)/macro_check.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+export TAPCELL_TCL = $(DBA_FLOW)/tapcell.tcl
+export PDN_TCL = $(DBA_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(DBA_FLOW)/supply_check.tcl
+
+# Routing layers: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

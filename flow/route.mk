@@ -1,0 +1,5 @@
+# Routing and fill settings
+
+# Signals stay on M2 to M7 (floorplan.mk); the global router reads the platform's adjustments.
+export POST_GLOBAL_ROUTE_TCL = $(DBA_FLOW)/route_post.tcl
+export USE_FILL = 1

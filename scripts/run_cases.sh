@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Bad inputs for the place check: each case must fail on the item that it names
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+database=$1
+logs=$(dirname "$database")/cases
+mkdir -p "$logs"
+passed=0
+failed=0
+
+for case in tests/cases/*; do
+  name=$(basename "$case")
+  item=$(sed -n 's/^# Expect: \([a-z]*\) FAIL$/\1/p' "$case")
+  if [ -z "$item" ]; then
+    echo "case $name: no '# Expect: ITEM FAIL' line"
+    failed=$((failed + 1))
+    continue
+  fi
+  log=$logs/$name.log
+  echo "case $name: expecting a failure on $item"
+  # Open items would hide the failure that each case expects
+  case $case in
+    *.mk) DBA_PENDING=/dev/null DBA_DB=$database DBA_SETTINGS=$case openroad -exit -no_splash scripts/place_check.tcl > "$log" 2>&1 ;;
+    *.tcl) DBA_PENDING=/dev/null DBA_DB=$database DBA_SETTINGS=flow/config.mk DBA_EDIT=$case \
+             openroad -exit -no_splash scripts/place_check.tcl > "$log" 2>&1 ;;
+  esac
+  status=$?
+  if [ $status -ne 0 ] && grep -Eq "^$item +FAIL" "$log"; then
+    grep -E "^$item +FAIL" "$log" | sed 's/^/  /'
+    passed=$((passed + 1))
+  else
+    echo "  not seen: exit $status, log in $log"
+    grep -E "^[a-z]+ +(PASS|FAIL)" "$log" | sed 's/^/  /'
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
