@@ -1,0 +1,221 @@
+DBA engine implementation plan
+==============================
+
+The DBA engine computes one bandwidth map for each upstream frame on four XGS-PON ports. An OLT with 16 PON ports has four engines, and each engine serves four ports and 1,024 T-CONTs. Each frame start launches a pass in which four reconciliation lanes visit every T-CONT once, merge its CTI prediction with its last DBRu report, apply the SLA shares, and send the grant to the BWmap builder of the T-CONT's port. The builders turn the grants into allocation structures with start times for the framers. This page is the implementation plan: the units, the clocking, the floorplan and the sizes and margins they follow from. What is seen at the ports and registers is specified in the interface specification (DBA engine interface).
+
+The engine is one flat level, ``dba_engine``, implemented in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks. The base revision is signed off at 1.30 ns (769 MHz), and an ECO revision lifts it to 1.25 ns (800 MHz) by timing ECO rounds on the routed database.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+     - Placement
+   * - ``u_hint``
+     - ``hint_intake``
+     - CTI beat register, record split, Alloc-ID and frame windows, bytes to words, credit-controlled bus to each lane
+     - east end
+   * - ``u_report``
+     - ``report_intake``
+     - four DBRu port registers, Alloc-ID window, 4x4 round-robin switch, credit-controlled bus to each lane
+     - centre, under the north pins
+   * - ``u_pass``
+     - ``pass_control``
+     - frame start, pass start conditions, distance, step issue and pauses, pass-start copies of the control registers
+     - centre
+   * - ``gen_lane[l].u_lane``
+     - ``recon_lane``
+     - context schedule, reconciliation pipeline, report merge and bypass, hint and table read-modify-writes, memory clear
+     - one bay each
+   * - ``u_xbar``
+     - ``grant_xbar``
+     - steers each lane's grant to the builder of its port, in lane order
+     - centre, south
+   * - ``gen_builder[p].u_builder``
+     - ``bwmap_builder``
+     - prefix offsets, running start time, capacity cut, output FIFO, ``last`` and end markers, framer wait
+     - centre, over the south pins
+   * - ``u_ahb``
+     - ``ahb_slave``
+     - AHB-Lite protocol and error decode on ``ahb_hclk``, fabric side of the crossing
+     - west end
+   * - ``u_cfg``
+     - ``cfg_regs``
+     - core side of the crossing, control registers, counters, table access routing
+     - west end
+
+The wrappers ``sram_sp_256x128``, ``rf_1r1w_128x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync`` hold every kit macro, clock gate and synchronizer, so that no unit instantiates a kit cell directly.
+
+Memories
+--------
+
+Each lane owns one single-port SRAM and two register files, 12 macros in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance in each lane
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_sla``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - SLA entry (64 bits) and four 16-bit prediction slots, one row for each T-CONT of the lane
+   * - ``u_ctx_even``, ``u_ctx_odd``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - context entry (occupancy, tag, credit, g_last, g_prev) of the even and odd rows
+
+The single port of the SRAM serves the pass read, the pass write-back, hints and AHB-Lite. The SRAM has no write mask, so every write that changes part of a row is a read-modify-write. The register files have one read and one masked write port, which lets a report write occupancy and tag while the pass writes credit and grants to the other file. The kit's register file model has other ports than its LEF, so the project has its own behavioural models of both macros. Every timing figure that involves a macro rests on a typical-only Liberty view with a 10% derate and is an estimate.
+
+Lane count
+^^^^^^^^^^
+
+``LANES`` is a parameter of 4 or 2. Three lanes are not supported, because neither 1,024 rows nor 12 macros divide by three. With two lanes each lane has two SRAMs banked by the row MSB (``u_sla`` for rows 0 to 255 and ``gen_high.u_sla_high`` for rows 256 to 511) and four register files, so the macro count stays 12 and a pass takes 1,024 cycles.
+
+The engine is built with two lanes. The lane count was set from the first synthesis, to come nearest the planned 50,000 cells as placed (runs trial-four-lanes and placement-two-lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Generic cells (Yosys ``synth``)
+     - ASAP7 cells after synthesis
+     - Flops
+     - Pass (cycles)
+   * - 4
+     - 89,747
+     - 101,486
+     - 25,413
+     - 512
+   * - 2
+     - 49,800
+     - 60,793
+     - 15,193
+     - 1,024
+
+Most of the difference lies in the four builders. Each builder's output FIFO must absorb every grant that is in flight when a pause takes hold, up to ``LANES`` grants a step, and with four lanes the four builders alone held about 15,000 flops. Two lanes halve both the FIFO depth and the lane logic. The price is a pass of 1,024 cycles, which still leaves a frame of 125 us (about 96,000 core cycles) far more than enough time, but which misses the pass-time goal of 512 cycles in the locked limits. That goal was stated for four lanes and stays on the pending list until it is set again for two.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs the intakes, lanes, builders and ``cfg_regs``. ``ahb_hclk`` runs only ``ahb_slave``. Both enter at the west edge. Each reset pin has two ``reset_sync`` instances, one for each domain, so that a reset of either domain clears both sides of the AHB-Lite crossing.
+
+The crossing is a four-phase handshake with held data. The fabric side holds the address, direction and write data while ``req`` is high. The core side samples them only after ``req`` has passed its two-flop synchronizer, and holds its read data and error flag while ``ack`` is high. The payload therefore needs only a bound on its delay, which the constraints set with ``set_max_delay -ignore_clock_latency`` and no hold check.
+
+Pass schedule
+-------------
+
+The lanes step together, one step every two cycles. In a step each lane reads one SLA row and one context row in its first cycle and leaves the second cycle for write-back. With L lanes of R = 1,024 / L rows, lane l reads row (k + l R / L + N) modulo R at step k, so that with either usual port map the L grants of a step reach L different builders. A pass therefore takes R steps, or 2 R cycles: 1,024 with two lanes.
+
+Lane pipeline
+^^^^^^^^^^^^^
+
+Pass control issues a step at edge X. The lane's port registers take it at X + 1, the macro address register at X + 2, and the macros read at A = X + 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - A
+     - SRAM and register file read. A report written at this edge to the row is caught.
+   * - A + 1
+     - Macro outputs registered (SRAM outputs are never used before a register). A report written at this edge is caught.
+   * - A + 2
+     - Merge: the newest report, the history shift and the grants in flight, the credit accumulate, fixed plus assured.
+   * - A + 3
+     - Reported occupancy less grants in flight, demand against the prediction.
+   * - A + 4
+     - Rest of the demand after the fixed and assured shares.
+   * - A + 5
+     - Non-assured grant: minimum of the rest, the credit and the lane's budget for the port.
+   * - A + 6
+     - Budget subtract, grant saturation and one-word poll, credit update. The grant leaves for the crossbar.
+   * - A + 7
+     - Context write-back (never the occupancy).
+
+The budget is the only loop of the lane. Its minimum and its subtraction take one stage each, and the next step's minimum comes two cycles later, so no path needs more than one cycle. The grant reaches the crossbar 9 cycles after the step issue (``GRANT_LATENCY``).
+
+Floorplan
+---------
+
+The outline is a strip between the burst receivers to the north and the framers to the south. The core height is set by the 84 um SRAM, which stands upright (R0 or MY) so that its M4 pins stay on a horizontal layer.
+
+The bays are, from west to east: the fabric logic with the west pins, lane 0, lane 1, the centre, lane 2, lane 3, and the hint intake at the east edge. A bay holds ``[register files | lane logic | SRAM]``, with every macro's pins facing the lane logic, and neighbouring bays are mirrored so that their SRAMs stand back to back. The two register files of a bay stand in one column, one flush with the north edge and one with the south. The end bays put that column on the die edge, so that the hint bus and the west nets enter through the gap between the two register files. The centre holds the report intake under the north pins and the pass control, crossbar and builders over the south pins.
+
+Size and outline
+^^^^^^^^^^^^^^^^
+
+The outline follows from the synthesized cell area, counted with every flop as the scan flop that replaces it, and from a starting utilization of 52% of the area that the macros and their 2 um halos leave free (run placement-two-lanes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core height: 84.0 um SRAM, a channel of at least 4 um, on the 0.27 um row grid
+     - 88.02 um (326 rows)
+   * - Macros (4 SRAMs, 8 register files)
+     - 7,865 um2
+   * - Macros with halos, clipped at the core edge
+     - 10,363 um2
+   * - Standard cells after synthesis, with scan flops
+     - 9,768 um2 (60,793 cells)
+   * - Free area needed at 52%
+     - 18,785 um2
+   * - Core
+     - 331.18 x 88.02 um (29,151 um2)
+   * - Die, with a 1.08 um margin east and west and 2.16 um north and south
+     - 333.34 x 92.34 um
+   * - Aspect of the core
+     - 3.76
+
+The aspect stays under the four of the requirements because the SRAM fixes the height and the utilization target fixes the area. Rotating the SRAM would turn its M4 pins and straps across the layer's direction, so it was not done. The macro columns and their halos take 128.3 um of the width, and the five logic columns share the remaining 202.9 um in proportion to the cell area of each bay. The outline is not frozen yet.
+
+Power, clock and test
+---------------------
+
+The grid has M1 and M2 followpins, M5 straps over the core and the macros, and an M8 and M9 mesh that carries the current to block pins on M9. M6 and M7 carry no power, so signals use M1 to M7.
+
+``core_clk`` has one tree built by the stock builder from the root. The project's script estimates clock wires on M5, gives the buffer list, and takes the macros' clock pins off before the tree and hangs them on the register tree after it. Port registers are not behind clock gates. The SDC is read again after the tree, so that port budgets count from the mean clock arrival.
+
+Every register is a scan flop after the swap, with synchronous resets, in 16 chains stitched by placement. Clock gates are kit ICG cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``.
+
+Derived sizes and margins
+-------------------------
+
+Report-to-credit lead
+^^^^^^^^^^^^^^^^^^^^^
+
+A report accepted at the DBRu port at edge c is in the port register after c, passes the window check and the lane decode, crosses the 4x4 switch and reaches the lane's input register at c + 3. The lane writes it into the register file at c + 5, unless the pass writes the same file in that cycle. The merge stage at A + 2 takes the newest of a report in the write register, a report caught at A or A + 1, and the register file row. A report therefore reaches the grant of a read at A = c + 3 or later. The bench measures this lead as 3 cycles, against the bound of 11, which leaves room for wire stages that the layout may still need.
+
+Builder FIFO
+^^^^^^^^^^^^
+
+A step issued at edge s reaches the crossbar at s + 9, the builder's input register at s + 12 and its fill count at s + 13. Pass control registers ``nearly_full`` once more before it holds the next step, so the steps of 14 edges, 7 steps, are still on their way when a pause takes hold. Each step can bring ``LANES`` grants to one builder, and an end marker may follow, so the FIFO keeps 2 x 7 + 1 = 15 rows free above its threshold with two lanes (29 with four). With 8 rows of working room the FIFO holds 24 rows of 51 bits (40 with four lanes). The HEC is computed on the way out, so it is not stored.
+
+Queues
+^^^^^^
+
+Each lane has a report queue and a hint queue of four entries, fed over credit-controlled buses, so that no ready signal crosses the strip. The hint intake holds 12 records for each lane, because a lane applies a hint in four cycles between passes and none during a pass, while the CTI port brings two records a cycle.
+
+Entry widths
+^^^^^^^^^^^^
+
+The SLA entry needs 16 bits each for the fixed and assured shares, 12 bits each for the non-assured rate and cap in 16-word units, 2 bits of port, an enable, two flags and a 2-bit burst profile, 63 bits in all, which fit the 64 bits beside the four 16-bit prediction slots of a 128-bit SRAM row. The context entry stores occupancy in 4-word units, so that 16 bits reach 262,140 words, more than three frames of 38,880 words. Credit uses 14 bits in 4-word units, which holds the largest cap of 4,095 x 16 words.
+
+Timing margin for the ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is pipelined for 1.25 ns, synthesis targets 1.25 ns, and repair at 1.30 ns keeps 50 ps of setup margin with SLVT at most 25% of the cells. The ECO revision then needs only sizing, Vt swaps and buffering within 5% of the instances.
+
+Sign-off
+--------
+
+The engine is one flat level, so its flat timing is the sign-off command's own timing, and no separate flat analysis is needed.
