@@ -93,11 +93,12 @@ check-cases: gpl
 flow-checks: gpl
 	FLOW_HOME=$(FLOW_HOME) DBA_DB=$(DB) $(OPENROAD) -exit -no_splash scripts/check_sdc.tcl | tee $(REPORTS)/sdc_check.txt
 
+# Each sign-off run empties its folder, so each has its own
 early: gpl
-	$(SIGNOFF) run signoff/dba_engine.toml --early $(DB)
+	$(SIGNOFF) run signoff/dba_engine.toml --early $(DB) --out build/signoff/early
 
 bench:
-	$(SIGNOFF) run signoff/dba_engine.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/dba_engine.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 ci: bench gpl flow-checks place-check check-cases early
 

@@ -671,21 +671,14 @@ module bwmap_builder
     end
   end
 
-  // Framer wait
-  logic wait_clk;
+  // Framer wait. The counter takes alloc_ready straight from the port, so it stays on the ungated
+  // clock like the other port registers.
   logic [15:0] wait_count;
   logic wait_expired;
 
   assign wait_expired = alloc_valid & ~alloc_ready & ~discard & (pass_ready_wait != 16'd0) & (wait_count + 1'b1 == pass_ready_wait);
 
-  clock_gate u_wait_gate (
-    .clk(clk),
-    .enable(alloc_valid | (wait_count != 16'd0) | rst),
-    .test_enable(scan_en),
-    .gated_clk(wait_clk)
-  );
-
-  always_ff @(posedge wait_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       wait_count <= '0;
     end else if (~alloc_valid | alloc_ready | discard) begin
