@@ -40,4 +40,6 @@ The engine with two lanes (RTL of commit a43c223, flow variant ``lanes2``, ``NUM
      - -17.4 ps
      - -15.9 ps
 
-The place check passes on utilization, aspect, halos, slivers, pins, chains, balance and layers, and fails on macro orientation. In ``placement-two-lanes.png`` the global placer (target density 0.83, from a lower bound plus 0.10) has packed nearly all logic into the centre and the two inner lane bays, and the outer bays are almost empty. The lane logic therefore sits on the centre side of its SRAM pair, and six macros (the outer SRAM and the inner register-file column of each lane) have their pins on the side away from the cells they connect to. This stays open in the pending list. A lower placement density, and fences for the hint intake and the AHB-Lite logic at their edges, are the next step. Routing was not tried.
+The place check passes on utilization, aspect, halos, slivers, pins, chains, balance and layers, and fails on macro orientation. In ``placement-two-lanes.png`` the global placer (target density 0.83, from a lower bound plus 0.10) has packed nearly all logic into the centre and the two inner lane bays, and the outer bays are almost empty. The lane logic therefore sits on the centre side of its SRAM pair, and six macros (the outer SRAM and the inner register-file column of each lane) have their pins on the side away from the cells they connect to. This stays open in the pending list.
+
+A second placement with a fixed target density of 0.62 in place of the lower bound plus 0.10 (same RTL and flow otherwise) changed neither the picture nor the check: WNS +209.0 ps, 60,202 cells, the same six macros facing away. The density is therefore not the cause. Each lane holds one pipeline that serves both of its SRAM banks, and the address, write-data and capture registers are shared by the two banks, so the placer puts them between the banks and next to the centre, and nothing draws logic into the outer bay of the lane. The hint intake follows the lane logic into the centre. The next step is to give each bank its own address, write-data and capture registers, so that the logic of each bank can sit in front of its macros, and to fence the hint intake at the east edge and the AHB-Lite logic at the west edge. Routing was not tried.

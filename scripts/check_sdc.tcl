@@ -5,6 +5,9 @@
 # a check_setup finding.
 source [file join [file dirname [info script]] .. flow sdc_strict.tcl]
 set modes {flow constraints/func.sdc func constraints/func.sdc shift constraints/shift.sdc}
+if {[info exists ::env(DBA_SDC_CASE)]} {
+  set modes [list flow $::env(DBA_SDC_CASE)]
+}
 set mode [expr {[info exists ::env(DBA_MODE)] ? $::env(DBA_MODE) : ""}]
 
 if {$mode eq ""} {

@@ -20,13 +20,18 @@ for case in tests/cases/*; do
   echo "case $name: expecting a failure on $item"
   # Open items would hide the failure that each case expects
   case $case in
+    *.sdc) DBA_SDC_CASE=$case DBA_DB=$database openroad -exit -no_splash scripts/check_sdc.tcl > "$log" 2>&1 ;;
     *.mk) DBA_PENDING=/dev/null DBA_DB=$database DBA_SETTINGS=$case openroad -exit -no_splash scripts/place_check.tcl > "$log" 2>&1 ;;
     *.tcl) DBA_PENDING=/dev/null DBA_DB=$database DBA_SETTINGS=flow/config.mk DBA_EDIT=$case \
              openroad -exit -no_splash scripts/place_check.tcl > "$log" 2>&1 ;;
   esac
   status=$?
-  if [ $status -ne 0 ] && grep -Eq "^$item +FAIL" "$log"; then
-    grep -E "^$item +FAIL" "$log" | sed 's/^/  /'
+  shows=$(sed -n 's/^# Shows: //p' "$case")
+  if [ -n "$shows" ] && ! grep -Fq "$shows" "$log"; then
+    echo "  not seen: no line holds '$shows', log in $log"
+    failed=$((failed + 1))
+  elif [ $status -ne 0 ] && grep -Eq "^$item +FAIL|SDC: get_[a-z_]+ .* matches nothing" "$log"; then
+    grep -E "^$item +FAIL|matches nothing" "$log" | head -2 | sed 's/^/  /'
     passed=$((passed + 1))
   else
     echo "  not seen: exit $status, log in $log"

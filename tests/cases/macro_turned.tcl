@@ -1,4 +1,5 @@
 # Expect: macros FAIL
+# Shows: gen_lane\[1\].u_lane.u_sla.u_mem (
 # Mirrors the lane 1 SRAM, so its pins face away from the lane logic
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
