@@ -26,6 +26,16 @@ Each row is one flow run that decided something. Timing is at the slow corner in
      - not routed
      - not routed
      - 16,461
+   * - cts-four-lanes
+     - 0d31018
+     - 4
+     - clock tree
+     - +49.8
+     - 0
+     - -140.3 (fast)
+     - not routed
+     - not routed
+     - about 18,200 (hold buffers +10.6%)
    * - placement-two-lanes
      - a43c223
      - 2
@@ -39,4 +49,4 @@ Each row is one flow run that decided something. Timing is at the slow corner in
 
 The hold figures are before hold repair, which the flow makes after the clock tree.
 
-Records: ``trial-four-lanes.rst`` (lane count and the budget loop) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``placement-four-lanes.png`` and ``placement-two-lanes.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
+Records: ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``placement-four-lanes.png`` and ``placement-two-lanes.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
