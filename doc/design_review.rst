@@ -56,7 +56,7 @@ The plan of the DBA engine was reviewed before design work by readers who had no
      - An own clock trunk leaves gated branches unbalanced, which puts port registers outside 5% of the period from the mean.
      - medium
      - The stock tree builder from the root, driven by the project's script. Port registers are not behind clock gates.
-     - Clock tree run, port skew at every corner (not run yet)
+     - Clock tree runs cts-four-lanes and cts-two-lanes (no port register behind a clock gate). Port skew at every corner is not measured yet.
    * - DR10
      - With the 84 um SRAM upright the core is at least 88 um high, so at 52% utilization the strip cannot reach an aspect of four.
      - medium

@@ -36,6 +36,16 @@ Each row is one flow run that decided something. Timing is at the slow corner in
      - not routed
      - not routed
      - about 18,200 (hold buffers +10.6%)
+   * - cts-two-lanes
+     - 1ff6269
+     - 2
+     - clock tree, stopped in hold repair
+     - not reported
+     - not reported
+     - -129.5 (fast, RSZ-0060)
+     - not routed
+     - not routed
+     - not reported
    * - placement-two-lanes
      - a43c223
      - 2
@@ -49,4 +59,4 @@ Each row is one flow run that decided something. Timing is at the slow corner in
 
 The hold figures are before hold repair, which the flow makes after the clock tree.
 
-Records: ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``placement-four-lanes.png`` and ``placement-two-lanes.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
+Records: ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter), ``cts-two-lanes.rst`` (macro clock latency and hold) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``placement-four-lanes.png`` and ``placement-two-lanes.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.

@@ -4,7 +4,7 @@ The cooperative dynamic bandwidth allocation (DBA) engine of an XGS-PON OLT. Eac
 
 ![Placed engine with two lanes (run placement-two-lanes): lane 0 blue, lane 1 cyan, builders orange, hint intake purple, report intake violet, pass control red, AHB-Lite pink, macros grey](runs/placement-two-lanes.png)
 
-The design is not signed off. It has been synthesized and placed with two lanes. The clock tree has been built only in a four-lane trial, and routing, GDS and the full sign-off run have not been made yet.
+The design is not signed off. It has been synthesized and placed with two lanes. The first clock-tree runs stopped in hold repair, and routing, GDS and the full sign-off run have not been made yet.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ Figures come from commit a43c223 and the runs named, unless a row says otherwise
 | Scan | 16 chains within 10% | 16 chains of 949 to 950 flops, 4 lockup latches | placement-two-lanes |
 | Macro pins facing their logic | every macro | 6 of 12 face away (open) | placement-two-lanes |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bench, commit c5159e8 |
-| Setup and hold after the tree | 50 ps setup margin, hold met at FF | four-lane trial only: setup +49.8 ps, hold -140.3 ps | cts-four-lanes, commit 0d31018 |
+| Setup and hold after the tree | 50 ps setup margin, hold met at FF | two lanes: hold repair stopped at -129.5 ps on macro inputs (RSZ-0060); four-lane trial: setup +49.8 ps, hold -140.3 ps | cts-two-lanes (commit 1ff6269), cts-four-lanes (commit 0d31018) |
 | IR drop, DRC, LVS, power, routing | every target of the requirements | not run yet | |
 
 Open items stand in `signoff/pending`.
