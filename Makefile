@@ -1,5 +1,8 @@
 # DBA engine build
 
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
@@ -32,7 +35,7 @@ FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH),flow/floorplan.mk flow/floorpl
   flow/macro_place.tcl flow/macro_check.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_check.tcl)
 GPL_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/place.mk flow/scan_stitch.tcl scripts/scan_netlist.tcl)
 PLACE_HASH := $(call chain_hash,$(GPL_HASH),flow/fence_release.tcl flow/place_post.tcl)
-CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl)
+CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_probe.tcl)
 ROUTE_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_post.tcl)
 FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/final_pre.tcl)
 
@@ -40,7 +43,7 @@ FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/final_pre.tcl)
 stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
 
 .PHONY: all synth floorplan gpl place place-check check-cases flow-checks early bench ci \
-  cts route final gds signoff force clean-flow
+  cts route final gds target-check signoff force clean-flow
 
 all: place
 
@@ -98,7 +101,7 @@ early: gpl
 	$(SIGNOFF) run signoff/dba_engine.toml --early $(DB) --out build/signoff/early
 
 bench:
-	$(SIGNOFF) run signoff/dba_engine.toml --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run signoff/dba_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 ci: bench gpl flow-checks place-check check-cases early
 
@@ -117,18 +120,23 @@ $(STAMPS)/route-$(ROUTE_HASH): $(call stale,5_route.odb) | $(STAMPS)/cts-$(CTS_H
 	mkdir -p $(STAMPS) && touch $@
 
 final: $(STAMPS)/final-$(FINAL_HASH)
-$(STAMPS)/final-$(FINAL_HASH): $(call stale,6_final.odb) | $(STAMPS)/route-$(ROUTE_HASH)
-	@echo "== fill and final report ($(FINAL_HASH))"
+$(STAMPS)/final-$(FINAL_HASH): $(call stale,6_final.gds) | $(STAMPS)/route-$(ROUTE_HASH)
+	@echo "== fill, final report and GDS ($(FINAL_HASH))"
 	rm -f $(STAMPS)/final-* $(RESULTS)/6_*
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	mkdir -p $(STAMPS) && touch $@
 
 gds: final
-	$(ORFS) do-gds
 
-signoff:
-	@echo "signoff: not implemented yet, the flow has not been run to GDS"
-	@exit 1
+# Checks on a database after the tree: TARGET_DB=... picks another one
+TARGET_DB ?= $(RESULTS)/6_final.odb
+target-check:
+	FLOW_HOME=$(FLOW_HOME) DBA_DB=$(TARGET_DB) $(OPENROAD) -exit -no_splash scripts/target_check.tcl \
+	  | tee $(REPORTS)/target_check.txt
+
+# Rebuild to GDS, then run sign-off and the project's own checks on the result
+signoff: final
+	scripts/signoff_all.sh $(RESULTS)/6_final.odb
 
 clean-flow:
 	rm -rf $(WORK)

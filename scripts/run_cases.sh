@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bad inputs for the place check: each case must fail on the item that it names
+# Bad inputs for the place, SDC and target checks: each case must fail on the item that it names
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 database=$1
@@ -20,6 +20,7 @@ for case in tests/cases/*; do
   echo "case $name: expecting a failure on $item"
   # Open items would hide the failure that each case expects
   case $case in
+    *.target) DBA_CORNER=slow DBA_DB=$database openroad -exit -no_splash scripts/target_check.tcl > "$log" 2>&1 ;;
     *.sdc) DBA_SDC_CASE=$case DBA_DB=$database openroad -exit -no_splash scripts/check_sdc.tcl > "$log" 2>&1 ;;
     *.mk) DBA_PENDING=/dev/null DBA_DB=$database DBA_SETTINGS=$case openroad -exit -no_splash scripts/place_check.tcl > "$log" 2>&1 ;;
     *.tcl) DBA_PENDING=/dev/null DBA_DB=$database DBA_SETTINGS=flow/config.mk DBA_EDIT=$case \
@@ -30,8 +31,8 @@ for case in tests/cases/*; do
   if [ -n "$shows" ] && ! grep -Fq "$shows" "$log"; then
     echo "  not seen: no line holds '$shows', log in $log"
     failed=$((failed + 1))
-  elif [ $status -ne 0 ] && grep -Eq "^$item +FAIL|SDC: get_[a-z_]+ .* matches nothing" "$log"; then
-    grep -E "^$item +FAIL|matches nothing" "$log" | head -2 | sed 's/^/  /'
+  elif [ $status -ne 0 ] && grep -Eq "^$item +([a-z]+ +)?FAIL|SDC: get_[a-z_]+ .* matches nothing" "$log"; then
+    grep -E "^$item +([a-z]+ +)?FAIL|matches nothing" "$log" | head -2 | sed 's/^/  /'
     passed=$((passed + 1))
   else
     echo "  not seen: exit $status, log in $log"
