@@ -71,7 +71,7 @@ The plan of the DBA engine was reviewed before design work by readers who had no
      - A gated register with a synchronous reset keeps its value through a reset while its gate is closed.
      - medium
      - Every clock gate is forced open while its domain is in reset (Clock gates).
-     - ``resets``. The four-state simulation is not written yet.
+     - ``resets``, and the four-state simulation (``make xreset``), in which no control output is unknown for 2,000 cycles after both resets. A clock gate held closed through reset makes it fail (``make xreset-cases``).
    * - DR13
      - A ``frame_start`` during the memory clear starts a pass over uncleared rows.
      - medium
@@ -146,4 +146,4 @@ The plan of the DBA engine was reviewed before design work by readers who had no
      - Control registers written during a pass would change capacity, overhead or budgets halfway through a map.
      - low
      - Pass control copies them at the pass start (Passes).
-     - Not tested yet. The ``ahb`` run writes control registers during a pass but does not check when they take effect.
+     - ``ahb``, which writes ``CAPACITY`` and ``NA_BUDGET`` halfway through a pass and checks that this pass keeps the copied values and the next pass uses the new ones.

@@ -213,6 +213,7 @@ package dba_model_pkg;
     int start_time[PORTS];
     int built[PORTS];
     int final_start[int];
+    string pass_writes[$];
 
     // Intakes
     hint_t hints[$];
@@ -307,6 +308,7 @@ package dba_model_pkg;
       distance = 5;
       finalized = passes;
       pass_wait = 1024;
+      pass_writes.delete();
       hints.delete();
       for (int p = 0; p < PORTS; p++) begin
         expected[p].delete();
@@ -430,12 +432,15 @@ package dba_model_pkg;
       step = 0;
       passes++;
       count(C_PASSES_STARTED);
+
+      // Copy the control registers for this pass
       pass_port_enable = port_enable;
       pass_base = alloc_base;
       pass_capacity = capacity;
       pass_overhead = overhead;
       pass_wait = ready_wait;
       for (int l = 0; l < lanes; l++) for (int p = 0; p < PORTS; p++) budget[l][p] = na_budget[l][p];
+      pass_writes.delete();
       for (int p = 0; p < PORTS; p++) begin
         start_time[p] = 0;
         built[p] = 0;
@@ -643,13 +648,22 @@ package dba_model_pkg;
 
     function void check_taken(int port, dba_structure item, logic [63:0] data, bit last, longint cycle);
       if (data != item.data) begin
-        problem($sformatf("port %0d cycle %0d: got %s, expected %s (T-CONT %0d, pass %0d)", port, cycle, show_structure(data),
-                          show_structure(item.data), item.tcont, item.pass));
+        problem($sformatf("port %0d cycle %0d: got %s, expected %s (T-CONT %0d, pass %0d%s)", port, cycle, show_structure(data),
+                          show_structure(item.data), item.tcont, item.pass, written_during(item.pass)));
         return;
       end
       if (item.pass > finalized) early[port].push_back('{item, last});
       else if (last != item.last)
         problem($sformatf("port %0d cycle %0d: %s with last=%0d, expected last=%0d", port, cycle, show_structure(data), last, item.last));
+    endfunction
+
+    // Describe the control writes that the given pass must not see
+    function string written_during(int pass);
+      string text;
+      if (pass != passes || pass_writes.size() == 0) return "";
+      text = "; pass must keep the values copied at its start, but";
+      foreach (pass_writes[i]) text = {text, (i == 0) ? " " : ", ", pass_writes[i]};
+      return text;
     endfunction
 
     function int pending(int port);
@@ -669,6 +683,36 @@ package dba_model_pkg;
       if (address >= A_NA_BUDGET && address < A_NA_BUDGET + 64) return 0;
       if (address >= A_COUNTER && address < A_COUNTER + 64 && counter_mapped((address - A_COUNTER) / 4)) return write;
       return 1;
+    endfunction
+
+    // Control registers
+    function string register_name(logic [15:0] address);
+      case (address)
+        A_CTRL: return "CTRL";
+        A_ALLOC_BASE: return "ALLOC_BASE";
+        A_CAPACITY: return "CAPACITY";
+        A_OVERHEAD: return "OVERHEAD";
+        A_READY_WAIT: return "READY_WAIT";
+        default: ;
+      endcase
+      if (address >= A_NA_BUDGET && address < A_NA_BUDGET + 64)
+        return $sformatf("NA_BUDGET[%0d][%0d]", (address - A_NA_BUDGET) / 16, ((address - A_NA_BUDGET) / 4) % 4);
+      return $sformatf("%04h", address);
+    endfunction
+
+    // Whether a write changes a value that every pass copies at its start
+    function bit changes_pass_copy(logic [15:0] address, logic [31:0] data);
+      case (address)
+        A_CTRL: return data[7:4] != port_enable;
+        A_ALLOC_BASE: return data[13:0] != alloc_base;
+        A_CAPACITY: return data[15:0] != capacity;
+        A_OVERHEAD: return data[11:0] != overhead;
+        A_READY_WAIT: return data[15:0] != ready_wait;
+        default: ;
+      endcase
+      if (address >= A_NA_BUDGET && address < A_NA_BUDGET + 64 && (address - A_NA_BUDGET) / 16 < lanes)
+        return data[15:0] != na_budget[(address - A_NA_BUDGET) / 16][((address - A_NA_BUDGET) / 4) % 4];
+      return 0;
     endfunction
 
     function bit is_table(logic [15:0] address);
@@ -717,8 +761,10 @@ package dba_model_pkg;
       return '0;
     endfunction
 
-    function void write(logic [15:0] address, logic [31:0] data);
+    function void write(logic [15:0] address, logic [31:0] data, longint cycle = 0);
       int t;
+      if (active && changes_pass_copy(address, data))
+        pass_writes.push_back($sformatf("%s was written %0d cycles after its start", register_name(address), cycle - start_cycle));
       if (address < 16'h4000) begin
         t = address[13:4];
         if (address[3:2] == 2'd0) sla[t][31:0] = data;

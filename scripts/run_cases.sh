@@ -8,7 +8,7 @@ mkdir -p "$logs"
 passed=0
 failed=0
 
-for case in tests/cases/*; do
+for case in tests/cases/*.tcl tests/cases/*.mk tests/cases/*.sdc tests/cases/*.target; do
   name=$(basename "$case")
   item=$(sed -n 's/^# Expect: \([a-z]*\) FAIL$/\1/p' "$case")
   if [ -z "$item" ]; then

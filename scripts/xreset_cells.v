@@ -25,9 +25,10 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-// Rising-edge register that every generic flop is mapped to
+// Rising-edge register for every generic flop
 module xreset_register #(
   parameter WIDTH = 1,
+  // Written by Yosys on every register, and always 1 because the netlist script rejects falling edges
   parameter CLK_POLARITY = 1'b1
 ) (
   input                  CLK,
@@ -39,7 +40,8 @@ module xreset_register #(
   reg last_clock = 1'b0;
 
   // Treat an edge to or from an unknown clock as a possible capture, so a register behind an
-  // unknown gate keeps only the bits where D already equals it. A plain posedge would load D.
+  // unknown gate keeps only the bits where D already equals it. A plain posedge would load D, and
+  // a gate that is not forced open during a reset would then pass unseen.
   always @(CLK) begin
     if (last_clock === 1'b0 && CLK === 1'b1) begin
       Q <= D;

@@ -54,7 +54,7 @@ if [ -n "$case_file" ]; then
   fi
   echo "xreset: case $case_file applied to $target"
   diff "$target" "$patched" | sed 's/^/  /'
-  files=$(echo "$files" | tr ' ' '\n' | sed "s|^$(pwd)/$target\$|$(pwd)/$patched|" | tr '\n' ' ')
+  files=$(echo "$files" | tr ' ' '\n' | sed "s|^$(pwd -P)/$target\$|$(pwd -P)/$patched|" | tr '\n' ' ')
   echo "$files" | grep -q "$patched" || fail "$target is not in the design file list"
 fi
 
@@ -62,8 +62,10 @@ fi
 echo "xreset: netlist of $top"
 step_start=$SECONDS
 XRESET_TOP=$top XRESET_FILES=$files XRESET_INCLUDES=$includes XRESET_MACROS=$macros XRESET_NETLIST=$work/netlist.v \
-  timeout "$limit" yosys -q -l "$work/yosys.log" -c scripts/xreset_netlist.tcl > /dev/null 2>&1 \
-  || fail "yosys failed, log in $work/yosys.log: $(grep -m1 -E 'ERROR|rror:' "$work/yosys.log")"
+  timeout "$limit" yosys -q -l "$work/yosys.log" -c scripts/xreset_netlist.tcl > /dev/null 2>&1
+status=$?
+[ $status -eq 124 ] && fail "yosys timed out after $limit s"
+[ $status -eq 0 ] || fail "yosys failed, log in $work/yosys.log: $(grep -m1 -E 'ERROR|rror:' "$work/yosys.log")"
 [ -s "$work/netlist.v" ] || fail "yosys wrote no netlist"
 grep -E '^ +[0-9]+ +(xreset_register|ICGx1|fake|\$_)' "$work/cells.txt" | sed 's/^ */  /'
 step_time netlist

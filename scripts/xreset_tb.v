@@ -12,7 +12,7 @@ module xreset_tb;
   parameter integer FRAME_CYCLES = 160;
   parameter integer READ_CYCLE = 300;
 
-  // Ports of the DUT
+  // Drive every input idle or unknown
   reg core_clk = 1'b0;
   reg ahb_hclk = 1'b0;
   reg core_rst_n = 1'b0;
@@ -30,6 +30,7 @@ module xreset_tb;
   reg [39:0] dbru_data [0:3];
 
   wire [3:0] alloc_valid;
+  // Hold framers 2 and 3 not ready, so that the framer wait also runs
   reg [3:0] alloc_ready = 4'b0011;
   wire [63:0] alloc_data [0:3];
   wire [3:0] alloc_last;
@@ -50,6 +51,7 @@ module xreset_tb;
   wire ahb_hresp;
   wire [31:0] ahb_hrdata;
 
+  // Leave the report data unknown
   initial begin
     dbru_data[0] = {40{1'bx}};
     dbru_data[1] = {40{1'bx}};
@@ -112,7 +114,7 @@ module xreset_tb;
     .ahb_hrdata(ahb_hrdata)
   );
 
-  // Clocks
+  // Run both clocks
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(FABRIC_HALF) ahb_hclk = ~ahb_hclk;
 
@@ -125,13 +127,13 @@ module xreset_tb;
     #(FABRIC_RELEASE) ahb_hreset_n = 1'b1;
   end
 
-  // Edge counts, from time zero and from each release
+  // Count edges from time zero and from each release
   integer core_edge = 0;
   integer fabric_edge = 0;
   integer core_cycle = 0;
   integer fabric_cycle = 0;
 
-  // Framer pulses, carried on through the reset
+  // Pulse frame_start as the framers do, reset included
   integer frame_count = 0;
   integer frame_wait = 5;
 
@@ -147,7 +149,7 @@ module xreset_tb;
     end
   end
 
-  // Firmware start-up: poll STATUS, then enable the engine and all four ports
+  // Start up as firmware does: read STATUS, enable the engine and all ports, read CTRL back
   reg read_phase = 1'b0;
   integer accesses_done = 0;
 
@@ -163,7 +165,7 @@ module xreset_tb;
       @(posedge ahb_hclk);
       while (ahb_hreadyout !== 1'b1) @(posedge ahb_hclk);
 
-      // Data phase
+      // Wait out the data phase
       ahb_hsel <= 1'b0;
       ahb_haddr <= {16{1'bx}};
       ahb_htrans <= 2'b00;
@@ -191,7 +193,7 @@ module xreset_tb;
     ahb_access(1'b0, 16'h6000, 32'd0);
   end
 
-  // Control outputs, with the value that the interface gives them during a reset
+  // Gather the control outputs
   localparam integer CORE_OUTPUTS = 17;
   localparam integer FABRIC_OUTPUTS = 3;
 
@@ -251,7 +253,8 @@ module xreset_tb;
     endcase
   endfunction
 
-  // Outputs that the interface defines during a reset, from the third edge after the pin falls
+  // Check the ready and valid outputs and the AHB response during a reset, from the third edge
+  // after the pin falls, as the interface defines them there
   localparam [CORE_OUTPUTS-1:0] CORE_IN_RESET = 17'h001FF;
   localparam [CORE_OUTPUTS-1:0] CORE_RESET_VALUE = 17'h00000;
   localparam [FABRIC_OUTPUTS-1:0] FABRIC_IN_RESET = 3'b011;
@@ -344,7 +347,7 @@ module xreset_tb;
         $display("  %16s  %6s  ok    %b during the reset (%0d edges)", name, clock, expected, reset_samples);
       end
       if (samples == 0) begin
-        $display("  %16s  %6s  FAIL  never valid after the reset, so never checked", name, clock);
+        $display("  %16s  %6s  FAIL  never checked, no valid structure or read data phase", name, clock);
         failures = failures + 1;
       end else if (first >= 0) begin
         $display("  %16s  %6s  FAIL  first unknown at cycle %0d after the release", name, clock, first);
@@ -370,7 +373,7 @@ module xreset_tb;
              fabric_reset_first[k], FABRIC_IN_RESET[k], FABRIC_RESET_VALUE[k]);
     end
 
-    // Require the read, so that a stalled crossing cannot pass unseen
+    // Fail a stalled start-up, which would leave hrdata unchecked
     if (accesses_done != 3) begin
       $display("  AHB start-up stalled after %0d of 3 accesses", accesses_done);
       failures = failures + 1;

@@ -950,6 +950,94 @@
     pass_check("core reset sweep", "reads caught by a core reset ended with ERROR, or OKAY with data from before or after the reset");
   endtask
 
+  // Control writes in the middle of a pass, seen only by the next pass
+  task automatic ahb_control_during_pass();
+    ahb_xfer capacity_write;
+    ahb_xfer budget_write;
+    logic [15:0] n;
+    logic [31:0] data;
+    longint start;
+    longint middle;
+    longint first_read;
+    int heavy[$];
+    int credit_t;
+    int pass_old;
+    int cuts_before;
+    int cuts_old;
+    int sum;
+
+    // Pick idle T-CONTs that are read in the last quarter of the pass
+    n = 16'h0710;
+    for (int step = 3 * model.rows / 4; step < model.rows && heavy.size() < 8; step += 4) begin
+      int t;
+      t = model.tcont_at(step, 0, n);
+      if (model.sla[t] == 0) heavy.push_back(t);
+    end
+    credit_t = -1;
+    for (int step = 7 * model.rows / 8; step < model.rows && credit_t < 0; step++) begin
+      int t;
+      t = model.tcont_at(step, 1, n);
+      if (model.sla[t] == 0) credit_t = t;
+    end
+    if (heavy.size() < 8 || credit_t < 0) fail("control write during a pass: no idle T-CONTs late in the pass");
+    first_read = model.step_of(heavy[0], n);
+    foreach (heavy[i]) if (model.step_of(heavy[i], n) < first_read) first_read = model.step_of(heavy[i], n);
+    if (model.step_of(credit_t, n) < first_read) first_read = model.step_of(credit_t, n);
+
+    // Fill port 3 with 8,000 words of fixed shares, and give one T-CONT a backlog that the lane 1 budget of port 2 limits
+    foreach (heavy[i]) post_sla(heavy[i], sla_entry(1000, 0, 0, 0, 3, 1));
+    post_sla(credit_t, sla_entry(0, 0, 4095, 4095, 2, 1));
+    set_budget(1, 2, 300);
+    dbru_plan[2].push_back('{cyc + 10, report_word(14'(credit_t + int'(model.alloc_base)), 24'hFFFFFF, int'(n)), 0});
+    ahb_read(16'(A_COUNTER + 4 * C_CAPACITY_CUTS), data, 0);
+    cuts_before = data;
+
+    // Write CAPACITY and NA_BUDGET[1][2] halfway through the pass
+    start = cyc + 100;
+    frames(start, n, 2);
+    wait_until(start + 1);
+    pass_old = model.passes;
+    middle = start + FIRST_READ + pass_length / 2;
+    first_read = start + FIRST_READ + 2 * first_read;
+    wait_until(middle);
+    capacity_write = ahb_post(A_CAPACITY, 1, 5000);
+    budget_write = ahb_post(16'(A_NA_BUDGET + 16 * 1 + 4 * 2), 1, 900);
+    ahb_wait(budget_write);
+    check(model.active && capacity_write.issued >= middle && budget_write.finished + 16 < first_read, "control write during a pass",
+          $sformatf("writes took effect between cycles %0d and %0d of the pass, and the late T-CONTs are read from cycle %0d",
+                    capacity_write.issued - start, budget_write.finished - start, first_read - start));
+    ahb_check(A_CAPACITY);
+    $display("progress: CAPACITY 5000 and NA_BUDGET[1][2] 900 written %0d to %0d cycles after the frame_start of pass %04h, late T-CONTs read from cycle %0d",
+             capacity_write.issued - start, budget_write.finished - start, n, first_read - start);
+
+    // Check that the pass in progress kept CAPACITY 38880 and a budget of 300
+    wait_pass_over();
+    ahb_read(16'(A_COUNTER + 4 * C_CAPACITY_CUTS), data, 0);
+    cuts_old = data;
+    check(cuts_old == cuts_before, "control write during a pass",
+          $sformatf("CAPACITY_CUTS rose from %0d to %0d in the pass during which CAPACITY fell to 5000", cuts_before, cuts_old));
+    foreach (heavy[i])
+      check(grant_in(heavy[i], pass_old) == 1000, "control write during a pass",
+            $sformatf("T-CONT %0d granted %0d words after CAPACITY was written, expected its whole 1000 under the copied 38880",
+                      heavy[i], grant_in(heavy[i], pass_old)));
+    check(grant_in(credit_t, pass_old) == 300, "control write during a pass",
+          $sformatf("T-CONT %0d granted %0d words after NA_BUDGET[1][2] was written, expected the copied budget of 300",
+                    credit_t, grant_in(credit_t, pass_old)));
+
+    // Check that the next pass used CAPACITY 5000 and a budget of 900
+    wait_until(start + frame_period + 1);
+    wait_pass_over();
+    ahb_read(16'(A_COUNTER + 4 * C_CAPACITY_CUTS), data, 0);
+    sum = 0;
+    foreach (heavy[i]) sum += grant_in(heavy[i], pass_old + 1);
+    check(data > cuts_old && sum < 8000, "control write at the next pass",
+          $sformatf("CAPACITY_CUTS went from %0d to %0d and the eight T-CONTs of port 3 took %0d of their 8000 words with CAPACITY at 5000", cuts_old, data, sum));
+    check(grant_in(credit_t, pass_old + 1) == 900, "control write at the next pass",
+          $sformatf("T-CONT %0d granted %0d words, expected the new budget of 900", credit_t, grant_in(credit_t, pass_old + 1)));
+    pass_check("control write during a pass",
+               $sformatf("pass %04h kept CAPACITY 38880 and a budget of 300, pass %04h gave the eight T-CONTs of port 3 %0d of 8000 words and granted 900", n, n + 16'd1, sum));
+  endtask
+
   // AHB-Lite slave
   task automatic test_ahb();
     ahb_xfer x;
@@ -1099,6 +1187,7 @@
     read_pass_cycles(value);
     check(value == pass_length, "AHB-Lite PASS_CYCLES", $sformatf("%0d, expected %0d", value, pass_length));
     pass_check("AHB-Lite pass interaction", "table accesses waited for the pass, control, status and counters did not");
+    ahb_control_during_pass();
 
     // Counters cleared by CTRL.clear_counters
     cti_plan.push_back('{cyc + 10, {hint_record(14'(TCONTS), 16'h0, 4), hint_record(14'(TCONTS + 1), 16'h0, 4)}, 0});

@@ -655,7 +655,9 @@ module dba_engine_tb;
     if (x.error || arriving) return;
     if (model.is_table(x.address) && model.any_pass && model.start_cycle > x.issued && model.start_cycle <= x.finished)
       fail($sformatf("%s: a pass started while the table access was in flight, so its order is free", x.describe()));
-    if (x.write) model.write(x.address, x.wdata);
+    if (x.write && model.changes_pass_copy(x.address, x.wdata) && model.any_pass && model.start_cycle > x.issued && model.start_cycle <= x.finished)
+      fail($sformatf("%s: a pass started while the control write was in flight, so the pass may copy either value", x.describe()));
+    if (x.write) model.write(x.address, x.wdata, x.finished);
     else if (x.check) begin
       expected = model.read(x.address, care, x.issued, x.finished);
       if ((x.rdata & care) != (expected & care))
