@@ -43,7 +43,7 @@ FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/final_pre.tcl)
 stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
 
 .PHONY: all synth floorplan gpl place place-check check-cases flow-checks early bench ci \
-  cts route final gds target-check xreset xreset-cases signoff force clean-flow
+  cts route final gds target-check xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
 
 all: place
 
@@ -103,7 +103,7 @@ early: gpl
 bench:
 	$(SIGNOFF) run signoff/dba_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench gpl flow-checks place-check check-cases early xreset-cases
+ci: bench gpl flow-checks place-check check-cases early xreset-cases scan-sim-cases
 
 cts: $(STAMPS)/cts-$(CTS_HASH)
 $(STAMPS)/cts-$(CTS_HASH): $(call stale,4_cts.odb) | $(STAMPS)/place-$(PLACE_HASH)
@@ -127,6 +127,13 @@ $(STAMPS)/final-$(FINAL_HASH): $(call stale,6_final.gds) | $(STAMPS)/route-$(ROU
 	mkdir -p $(STAMPS) && touch $@
 
 gds: final
+
+# Scan shift simulation of a placed or routed database and its bad inputs
+scan-sim: gpl
+	scripts/scan_sim.sh $(DB)
+
+scan-sim-cases: gpl
+	scripts/scan_sim_cases.sh $(DB)
 
 # Four-state reset simulation and its bad inputs
 xreset:

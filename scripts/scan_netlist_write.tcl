@@ -1,8 +1,4 @@
-# Scan shift simulation, netlist side: writes the gate netlist of a database without its
-# physical-only cells, the list of masters that the netlist uses, and each scan chain traced
-# back from scan_out[i] to scan_in[i] through buffers, inverters, lockup latches and scan flops.
-# DBA_DB: database; DBA_SCAN_OUT: folder for netlist.v, masters.txt, chains.txt and blackboxes.v;
-# DBA_EDIT (optional): Tcl file applied to the database in memory first, as in the place check
+# Scan netlist and chain trace
 
 source [file join [file dirname [info script]] scan_netlist.tcl]
 set out_dir $::env(DBA_SCAN_OUT)

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation helpers, called by scripts/scan_sim.sh.
-
-models   cell models for the masters that the netlist uses, from Liberty through Yosys, with hand
-         models for the clock gates that Yosys leaves out
-celltest a testbench that checks the models of the scan flops, latches and clock gates
-ports    the port declarations and instance of the design for the testbench
-expect   the expected length and polarity of each chain, from the netlist trace and the chain report
-check    reads the simulation trace and judges each chain
-"""
+# Scan shift simulation helpers
 
 import argparse
 import gzip
@@ -291,13 +283,14 @@ def command_expect(args):
     trace = read_trace_chains(args.chains)
     report = read_report(args.report) if args.report else {}
     rows = []
-    problems = 0
     for chain in sorted(trace):
         entry = trace[chain]
         notes = []
         complete = entry["end"] == f"port:scan_in[{chain}]"
         if not complete:
             notes.append(f"netlist trace from scan_out[{chain}] ends at {entry['end']}")
+        if any(clock.endswith("/L") for clock in entry["clocks"].split(",")):
+            notes.append("negative-edge scan flops on the chain: one cycle per flop assumed")
         for latch in entry["latches"]:
             name, level, clock, _ = latch.split("/")
             if level != "low":
@@ -323,13 +316,12 @@ def command_expect(args):
             polarity = expected % 2
         else:
             polarity = None
-        agree = complete and (not args.report or (chain in report and report[chain][0] == entry["flops"]))
-        if not agree:
-            problems += 1
+        agree = complete and (not args.report or (chain in report
+                                                  and report[chain] == (entry["flops"], len(entry["latches"]))))
         rows.append(f"chain {chain} expected {expected if expected is not None else '-'} "
                     f"polarity {polarity if polarity is not None else '-'} source {source} "
                     f"trace_flops {entry['flops'] if complete else '-'} latches {len(entry['latches'])} "
-                    f"agree {int(agree)} note {';'.join(notes).replace(' ', '_') or '-'}")
+                    f"agree {int(agree)} note {'; '.join(notes) or '-'}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(rows) + "\n")
     extra = [chain for chain in report if chain not in trace]
@@ -344,8 +336,11 @@ def command_check(args):
     expectations = {}
     with open(args.expect) as handle:
         for line in handle:
-            fields = line.split()
+            # The note is free text and comes last
+            head, _, note = line.rstrip("\n").partition(" note ")
+            fields = head.split()
             entry = dict(zip(fields[2::2], fields[3::2]))
+            entry["note"] = note
             expectations[int(fields[1])] = entry
     inputs = []
     outputs = []
@@ -402,10 +397,14 @@ def command_check(args):
                 notes.append(f"scan_out stuck at {values[0]} after the flush")
             else:
                 notes.append("the pattern never appears at scan_out")
-        if entry["agree"] != "1":
+        elif want is not None and found != want:
+            notes.append(f"the pattern arrives after {found} edges instead of {want}")
+        elif want_polarity is not None and found_polarity != want_polarity:
+            notes.append("the pattern arrives with the wrong polarity")
+        if entry["agree"] != "1" and entry["note"] == "-":
             notes.append("netlist and report do not agree")
         if entry["note"] != "-":
-            notes.append(entry["note"].replace("_", " "))
+            notes.append(entry["note"])
         ok = (want is not None and found == want and found_polarity == want_polarity
               and entry["agree"] == "1" and not any("unknown" in note for note in notes))
         if not ok:

@@ -1,22 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a placed or routed database: flushes a pseudo-random sequence through
-# every scan chain of the gate netlist and checks that it comes out at scan_out[i] after the chain's
-# length in clock edges, with the chain's polarity.
-#
-# Usage: scripts/scan_sim.sh [DATABASE [CHAIN_REPORT]]
-#   DATABASE      .odb file; else DBA_DB
-#   CHAIN_REPORT  scan_chains.txt of the stitch; else DBA_SCAN_REPORT; else the reports folder that
-#                 matches the database's results folder, when it has one; "none" uses the netlist
-#                 trace alone
-# Environment:
-#   DBA_SCAN_SIM_DIR  work folder (default build/scan_sim in the repository)
-#   DBA_SCAN_NAME     run folder inside it (default from the database path)
-#   DBA_SCAN_SIM      verilator (default) or icarus
-#   DBA_EDIT          Tcl file applied to the database in memory before the netlist is written
-#   DBA_SCAN_CORNER   Liberty corner for the cell models (default TT)
-#   DBA_SCAN_EDGES    shift edges (default twice the longest chain plus 100)
-#   FLOW_HOME         ORFS flow folder, for the Liberty files (default /opt/orfs/flow)
-# Exit: 0 when every chain passes, 1 when a chain fails, 2 when the simulation cannot run.
+# Scan shift simulation
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
@@ -108,7 +91,7 @@ build() {
   shift 2
   local folder=$run/$target
   local stamp
-  stamp=$( (echo "$simulator $top $chains"; cat "$@") | sha256sum | cut -c1-16)
+  stamp=$( (echo "$simulator $top $chains"; cat "$0" "$@") | sha256sum | cut -c1-16)
   if [ -f "$folder/stamp" ] && [ "$(cat "$folder/stamp")" = "$stamp" ]; then
     echo "  $target: unchanged, build kept"
   else
@@ -131,7 +114,6 @@ build() {
   fi
 }
 
-start=$(now)
 build cell_test scan_cell_test "$run/cells.v" "$run/scan_cell_test.sv" || error "cell test build failed, log in $run/cell_test/build.log"
 "${simulation[@]}" > "$run/cell_test.log" 2>&1
 grep -E '^cell test' "$run/cell_test.log" | sed 's/^/  /'

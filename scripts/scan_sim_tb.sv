@@ -1,10 +1,4 @@
-// Scan shift testbench for the gate netlist of dba_engine, used by scripts/scan_sim.sh.
-// scan_en stays high and both clocks rise and fall together, period 10 ns. Before rising edge n
-// (n = 1, 2, ...) each scan_in bit takes the next value of a xorshift sequence; after that edge, in
-// the high phase, scan_out is sampled. Each line of the trace file is "n scan_in scan_out", bits
-// MSB first, so that a chain of L inverting or true stages shows the bit of edge n - L + 1 after
-// edge n. scripts/scan_sim.py check judges the trace.
-// Plusargs: +edges=N (shift edges), +trace=FILE, +seed=N.
+// Scan shift testbench
 `timescale 1ns/1ps
 
 module scan_sim_tb;

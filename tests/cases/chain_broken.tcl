@@ -1,4 +1,5 @@
 # Expect: chains FAIL
+# Scan sim: chain 3 FAIL
 # Opens the scan input of the first flop on chain 3
 set block [ord::get_db_block]
 foreach iterm [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] {
