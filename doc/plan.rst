@@ -149,6 +149,8 @@ The outline is a strip between the burst receivers to the north and the framers 
 
 The bays are, from west to east: the fabric logic with the west pins, lane 0, lane 1, the centre, lane 2, lane 3, and the hint intake at the east edge. A bay holds ``[register files | lane logic | SRAM]``, with every macro's pins facing the lane logic, and neighbouring bays are mirrored so that their SRAMs stand back to back. The two register files of a bay stand in one column, one flush with the north edge and one with the south. The end bays put that column on the die edge, so that the hint bus and the west nets enter through the gap between the two register files. The centre holds the report intake under the north pins and the pass control, crossbar and builders over the south pins.
 
+With two lanes, each lane has two bays, one for each SRAM bank, and the placer is free to put any cell in any bay. An earlier floorplan fenced the lane registers into their bays, but flat synthesis leaves the combinational cells without a module name, and the placer kept every unfenced cell out of the fences. That packed the centre at a density of 0.83 and overflowed global routing beside the inner register-file columns (run placement-no-fences). Without fences the builders also spread into the outer bays, and the inner SRAM of each lane faces away from its logic, which lies beyond the lane's other SRAM.
+
 Size and outline
 ^^^^^^^^^^^^^^^^
 
@@ -183,7 +185,9 @@ Power, clock and test
 
 The grid has M1 and M2 followpins, M5 straps over the core and the macros, and an M8 and M9 mesh that carries the current to block pins on M9. M6 and M7 carry no power, so signals use M1 to M7.
 
-``core_clk`` has one tree built by the stock builder from the root. The project's script estimates clock wires on M5, gives the buffer list, and takes the macros' clock pins off before the tree and hangs them on the register tree after it. Port registers are not behind clock gates. The SDC is read again after the tree, so that port budgets count from the mean clock arrival.
+``core_clk`` has one tree built by the stock builder from the root. The project's script estimates clock wires on M5, gives the buffer list, and takes the macros' clock pins off before the tree. The builder puts the 262 clock gates on a tree of their own and balances it against the free registers. After the tree, each macro clock pin gets a BUFx4 of its own, driven from the first clock net up the tree whose arrival lies at least 100 ps before the register that shared the macro's net, so the macro captures no later than the registers that feed it launch. Port registers are not behind clock gates. The SDC is read again after the tree, so that port budgets count from the mean clock arrival.
+
+Hold is repaired at both corners with a 20 ps margin, with ``scan_en`` free, so shift paths are repaired too. A chain link from QN to SI has no logic, and most links across gated branches need a delay cell. The platform bars the HB delay cells with every other ``*xp*`` cell, so the repair after the tree frees them; with BUFx2 alone it took two buffers a link and ran out of buffers.
 
 Every register is a scan flop after the swap, with synchronous resets, in 16 chains stitched by placement. Clock gates are kit ICG cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``.
 

@@ -53,34 +53,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Macro placement: [dict size [dict get $floorplan_plan macro]] macros placed, $blockages sliver blockages"
-
-# Keep the registers of the inner lanes in their bays, or the centre draws them past their register
-# files, whose pins then face away from them. With four lanes, lanes 0 and 3 need no fence. With two,
-# each lane is held to the span of its two bays. Cells of other groups must be able to leave a fence
-# within the detailed placer's reach.
-if {[dict get $floorplan_plan lanes] == 4} {
-  set fences {1 {bay1 bay1} 2 {bay2 bay2}}
-} else {
-  set fences {0 {bay0 bay1} 1 {bay2 bay3}}
-}
-set fenced 0
-foreach {lane bays} $fences {
-  set left [lindex [dict get $floorplan_plan logic [lindex $bays 0]] 0]
-  set right [lindex [dict get $floorplan_plan logic [lindex $bays 1]] 1]
-  set region [odb::dbRegion_create $block lane$lane]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($core_ly * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($core_uy * $dbu)}]
-  set group [odb::dbGroup_create $region lane$lane]
-  set members 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [string map {\\ {}} [$inst getName]]
-    if {![$master isBlock] && [$master isSequential] && [string first "gen_lane\[$lane\]." $name] == 0} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  incr fenced $members
-  puts [format "Macro placement: lane %d registers (%d) held to x %.2f to %.2f um" $lane $members $left $right]
-}
