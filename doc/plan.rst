@@ -154,7 +154,7 @@ With two lanes, each lane has two bays, one for each SRAM bank, and the placer i
 Size and outline
 ^^^^^^^^^^^^^^^^
 
-The outline follows from the synthesized cell area, counted with every flop as the scan flop that replaces it, and from a starting utilization of 52% of the area that the macros and their 2 um halos leave free (run placement-two-lanes).
+The outline follows from the synthesized cell area, counted with every flop as the scan flop that replaces it, and from a starting utilization of 52% of the area that the macros and their 2 um halos leave free (run placement-no-fences, RTL of commit 1ff6269).
 
 .. list-table::
    :header-rows: 1
@@ -168,17 +168,17 @@ The outline follows from the synthesized cell area, counted with every flop as t
    * - Macros with halos, clipped at the core edge
      - 10,363 um2
    * - Standard cells after synthesis, with scan flops
-     - 9,768 um2 (60,793 cells)
+     - 9,760 um2 (60,740 cells)
    * - Free area needed at 52%
-     - 18,785 um2
+     - 18,773 um2
    * - Core
-     - 331.18 x 88.02 um (29,151 um2)
+     - 331.02 x 88.02 um (29,136 um2)
    * - Die, with a 1.08 um margin east and west and 2.16 um north and south
-     - 333.34 x 92.34 um
+     - 333.18 x 92.34 um
    * - Aspect of the core
      - 3.76
 
-The aspect stays under the four of the requirements because the SRAM fixes the height and the utilization target fixes the area. Rotating the SRAM would turn its M4 pins and straps across the layer's direction, so it was not done. The macro columns and their halos take 128.3 um of the width, and the five logic columns share the remaining 202.9 um in proportion to the cell area of each bay. The outline is not frozen yet.
+The aspect stays under the four of the requirements because the SRAM fixes the height and the utilization target fixes the area. Rotating the SRAM would turn its M4 pins and straps across the layer's direction, so it was not done. The macro columns and their halos take 128.3 um of the width, and the five logic columns share the remaining 202.7 um in proportion to the cell area of each bay. The outline is fixed at the RTL freeze below.
 
 Power, clock and test
 ---------------------
@@ -218,6 +218,27 @@ Timing margin for the ECO
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The RTL is pipelined for 1.25 ns, synthesis targets 1.25 ns, and repair at 1.30 ns keeps 50 ps of setup margin with SLVT at most 25% of the cells. The ECO revision then needs only sizing, Vt swaps and buffering within 5% of the instances.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1ff6269, the RTL of the first routed run. Later commits change the bench, the model, the flow and the documents, and no RTL file. From here on an RTL change needs a reason from a report, a review finding or a failing test, and the outline stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - Lanes
+     - 2
+   * - Core
+     - 331.020 x 88.020 um, from (1.080, 2.160) um
+   * - Die
+     - 333.180 x 92.340 um
+   * - Derived from
+     - 60,740 cells, 9,760.3 um2 with scan flops, at 51.99% of 18,773.4 um2 free
+
+Two macros still face away from their logic (Floorplan). That is a placement question, which is left to the floorplan scripts and does not reopen the RTL.
 
 Sign-off
 --------

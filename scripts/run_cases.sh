@@ -10,7 +10,7 @@ failed=0
 
 for case in tests/cases/*.tcl tests/cases/*.mk tests/cases/*.sdc tests/cases/*.target; do
   name=$(basename "$case")
-  item=$(sed -n 's/^# Expect: \([a-z]*\) FAIL$/\1/p' "$case")
+  item=$(sed -n 's/^# Expect: \([a-z_]*\) FAIL$/\1/p' "$case")
   if [ -z "$item" ]; then
     echo "case $name: no '# Expect: ITEM FAIL' line"
     failed=$((failed + 1))

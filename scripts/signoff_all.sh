@@ -6,6 +6,7 @@ database=${1:-build/flow/results/asap7/dba_engine/base/6_final.odb}
 logs=build/signoff/own
 mkdir -p "$logs"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+variant=$(basename "$(dirname "$database")")
 results=()
 status=0
 
@@ -27,7 +28,7 @@ own_check() {
 
 # Run sign-off in full
 echo "== signoff"
-signoff run signoff/dba_engine.toml --out build/signoff/full 2>&1 | tee "$logs/signoff.log"
+signoff run signoff/dba_engine.toml -D variant="$variant" ${SIGNOFF_ARGS:-} --out build/signoff/full 2>&1 | tee "$logs/signoff.log"
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$logs/signoff.log" | tail -n 1)
 case $verdict in
   "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
