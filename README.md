@@ -39,24 +39,28 @@ Open items stand in `signoff/pending`.
 | `tb/` | self-checking testbench (`dba_engine_tb`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings and the project's Tcl hooks |
-| `scripts/` | the place check, its cases runner and the layout picture |
-| `tests/cases/` | bad inputs that the place check must reject |
+| `scripts/` | the place check, target check, scan and reset simulations, their cases runners, the sign-off driver and the layout pictures |
+| `tests/` | bad inputs that the project's own checks must reject |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | implementation plan, interface specification, design review |
 | `runs/` | run records and pictures |
 
 ## Tools
 
-The project needs the machine's installed tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator and Python 3. `.ci/run` checks for them and installs any missing Debian package that it uses.
+The project needs the machine's installed tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, and Python 3. `.ci/run` checks for them and installs any missing Debian package that it uses.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and lock check through `signoff`, the flow through global placement with its own checks, `signoff run --early` on the placed database, the place check and its bad cases |
-| `make bench` | `signoff run signoff/dba_engine.toml --only lock,design,bench,mutants` |
-| `make synth`, `make floorplan`, `make place` | the flow stages; a stage reruns only when the content of its inputs changes |
+| `make ci` | the test command: bench, mutants, coverage and lock check through `signoff`, the flow through global placement with its own checks, `signoff run --early` on the placed database, the place check and its bad cases, the scan shift simulation's and the four-state reset simulation's bad cases |
+| `make bench` | `signoff run signoff/dba_engine.toml --only lock,design,bench,mutants,coverage` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, to GDS; a stage reruns only when the content of its inputs changes |
 | `make place-check`, `make check-cases` | the floorplan and scan check and its bad inputs |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan-sim`, `make scan-sim-cases` | shift simulation through all 16 chains of a placed or routed netlist, and its bad inputs |
+| `make xreset`, `make xreset-cases` | four-state reset simulation in Icarus (no control output unknown after reset), and its bad inputs |
+| `make target-check` | insertion delay, skew, SLVT share and endpoints under 50 ps of the routed database, at each corner |
+| `make signoff` | rebuilds the level to GDS, then runs `signoff run signoff/dba_engine.toml` in full and the checks above (`scripts/signoff_all.sh`) |
 
-Build results go to `build/`, which is not committed. The clock tree, routing, GDS, hand-off views and the full `signoff` run are not implemented in the Makefile yet.
+`NUM_CORES` (default 8) sets the flow's threads; runs repeat exactly at a fixed count, and the recorded runs used 10. Build results go to `build/`, which is not committed. The routed layout picture is drawn from the GDS by `klayout -zz -r scripts/gds_image.py -rd gds=FILE -rd image=PNG`.
