@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 OPENROAD ?= openroad

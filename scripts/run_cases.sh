@@ -2,6 +2,7 @@
 # Bad inputs for the place, SDC and target checks: each case must fail on the item that it names
 set -u -o pipefail
 cd "$(dirname "$0")/.."
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 database=$1
 logs=$(dirname "$database")/cases
 mkdir -p "$logs"
