@@ -51,12 +51,12 @@ The plan of the DBA engine was reviewed before design work by readers who had no
      - A base closed with 20 ps of margin leaves too many endpoints failing at 1.25 ns for an ECO that may touch 5% of instances.
      - high
      - The RTL is pipelined for 1.25 ns, synthesis targets 1.25 ns and repair keeps 50 ps of margin at 1.30 ns with SLVT at most 25%.
-     - First routed run: count of endpoints under 50 ps (not run yet)
+     - Runs routed-two-lanes and signoff-routed-two-lanes: sign-off's worst setup slack at SS is +33.6 ps on one input-port path, so at least one endpoint (0.001% of 84,473 instances) is under 50 ps; the target check counts 0 of 17,216 register endpoints. The two counts disagree and the cause has not been read.
    * - DR9
      - An own clock trunk leaves gated branches unbalanced, which puts port registers outside 5% of the period from the mean.
      - medium
      - The stock tree builder from the root, driven by the project's script. Port registers are not behind clock gates.
-     - Clock tree runs cts-four-lanes and cts-two-lanes (no port register behind a clock gate). Port skew at every corner is not measured yet.
+     - Clock tree runs cts-four-lanes and cts-two-lanes (no port register behind a clock gate). Port skew of the routed run (signoff-routed-two-lanes): 93.4 ps at SS, 84.4 ps at TT and 78.5 ps at FF against 65 ps, open in the pending list.
    * - DR10
      - With the 84 um SRAM upright the core is at least 88 um high, so at 52% utilization the strip cannot reach an aspect of four.
      - medium

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Timing is at the slow corner in ``func`` at 1.30 ns, with ideal clocks before the clock tree. Area is the standard-cell area without taps and fill. Overflow and DRC need global and detailed routing, which no run has reached yet.
+Each row is one flow run that decided something. Timing is at the slow corner in ``func`` at 1.30 ns unless a cell names another, with ideal clocks before the clock tree. Area is the standard-cell area without taps and fill. Overflow and DRC come from global and detailed routing; DRC here is the router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +16,36 @@ Each row is one flow run that decided something. Timing is at the slow corner in
      - Overflow
      - DRC
      - Area (um2)
+   * - routed-two-lanes
+     - 9fd880f
+     - 2
+     - GDS, full sign-off (signoff-routed-two-lanes)
+     - +33.6
+     - 0
+     - -1.1 (func, FF); -474.5 (shift, SS)
+     - 0
+     - 40 router violations, 9 shorts; 194 M6.W.2 markers in the deck
+     - 12,316 (sign-off's cell area)
+   * - placement-no-fences
+     - 1ff6269
+     - 2
+     - clock tree; global routing stopped (route-two-lanes)
+     - +172.4 (placed); +56.6 after the tree
+     - 0
+     - -17.8 placed; -37.5 after the tree
+     - 1,251 with the stock adjustment
+     - not routed
+     - 9,793
+   * - cts-two-lanes-hung
+     - 3995984
+     - 2
+     - clock tree with lane fences
+     - -0.1
+     - not reported
+     - -23.3
+     - about 8,000 (placement-no-fences)
+     - not routed
+     - not reported
    * - trial-four-lanes
      - 0d31018
      - 4
@@ -59,4 +89,4 @@ Each row is one flow run that decided something. Timing is at the slow corner in
 
 The hold figures are before hold repair, which the flow makes after the clock tree.
 
-Records: ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter), ``cts-two-lanes.rst`` (macro clock latency and hold) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``placement-four-lanes.png`` and ``placement-two-lanes.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
+Records: ``routed-two-lanes.rst`` (placement to GDS of the frozen RTL), ``signoff-routed-two-lanes.rst`` (its full sign-off, with every miss), ``placement-no-fences.rst`` and ``route-two-lanes.rst`` (fences removed, global-route layer adjustment), ``cts-two-lanes-hung.rst`` (macro clocks and hold cells), ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter), ``cts-two-lanes.rst`` (macro clock latency and hold) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``routed-two-lanes.png``, drawn from the GDS by ``scripts/gds_image.py``; ``placement-four-lanes.png``, ``placement-two-lanes.png`` and ``placement-no-fences.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.

@@ -2,32 +2,44 @@
 
 The cooperative dynamic bandwidth allocation (DBA) engine of an XGS-PON OLT. Each engine serves four PON ports and 1,024 T-CONTs. For every upstream frame it merges cooperative transport interface (CTI) hints from the fronthaul MAC with DBRu buffer reports from the burst receivers, applies each T-CONT's fixed, assured and non-assured shares, and sends 64-bit allocation structures to the four framers. SLA tables and counters are reached over AHB-Lite on the fabric clock. The block is implemented flat in ASAP7 with OpenROAD-flow-scripts, with two reconciliation lanes, four BWmap builders and 12 SRAM macros.
 
-![Placed engine with two lanes (run placement-two-lanes): lane 0 blue, lane 1 cyan, builders orange, hint intake purple, report intake violet, pass control red, AHB-Lite pink, macros grey](runs/placement-two-lanes.png)
+![Routed engine (run routed-two-lanes), metals M2 to M9 drawn from the GDS](runs/routed-two-lanes.png)
 
-The design is not signed off. It has been synthesized and placed with two lanes. The first clock-tree runs stopped in hold repair, and routing, GDS and the full sign-off run have not been made yet.
+The design is not signed off. The RTL is frozen at commit 1ff6269 (see RTL freeze below). The frozen RTL has been taken to GDS, and the full sign-off run in `func` and `shift` at every corner gave SIGNOFF FAIL (runs routed-two-lanes and signoff-routed-two-lanes). Its misses stand in `signoff/pending`: 40 router violations and 6 LVS shorts in one spot over the lane 1 SRAMs, 194 markers of an M6 width rule at the power via stacks, clock-pin slew, port skew, hold in `shift` across the two clocks and 1.1 ps of hold on one scan link, and the pass-time goal set for four lanes.
+
+## RTL freeze
+
+The RTL is frozen at commit 1ff6269, the RTL of the routed run; no RTL file has changed since. From here on an RTL change needs a reason from a report, a review finding or a failing test. The outline is fixed with it: core 331.020 x 88.020 um from (1.080, 2.160) um, die 333.180 x 92.340 um, derived from 60,740 synthesized cells of 9,760.3 um2 counted with scan flops, at 51.99% of the 18,773.4 um2 that the 12 macros and their halos leave free (implementation plan, RTL freeze).
 
 ## Targets and results
 
-Figures come from commit a43c223 and the runs named, unless a row says otherwise.
+Figures come from the runs named: routed-two-lanes and signoff-routed-two-lanes at commit 9fd880f (flow) with the RTL of commit 1ff6269, unless a row says otherwise. The engine is flat, so the sign-off command's timing is its flat timing.
 
 | Target | Requirement | Result | Run or source |
 |---|---|---|---|
-| Core clock | 1.30 ns (base), 1.25 ns (ECO) | placed WNS +202.6 ps at 1.30 ns, slow corner, ideal clocks | placement-two-lanes |
-| Fabric clock | 2.0 ns | placed WNS +607.5 ps | placement-two-lanes |
-| Cells | about 50,000 as placed | 60,793 after synthesis, 60,372 placed | placement-two-lanes |
+| Core clock | 1.30 ns (base), 1.25 ns (ECO) | routed setup WNS in `func`: +33.6 ps SS, +198.5 ps TT, +221.3 ps FF, TNS 0 | signoff-routed-two-lanes |
+| Hold | met at every corner, both modes | `func`: +10.3 ps SS, +7.0 ps TT, -1.1 ps FF (1 endpoint, open); `shift`: -474.5 ps SS, -374.9 ps TT, -318.6 ps FF (52 to 54 endpoints across the two clocks, open) | signoff-routed-two-lanes |
+| Fabric clock | 2.0 ns | met in `func` (within the setup WNS above) | signoff-routed-two-lanes |
+| Endpoints under 50 ps of setup slack (DR8) | under 5% of instances | sign-off: at least 1 (an input-port path, +33.6 ps), 0.001%; target check: 0 of 17,216 | signoff-routed-two-lanes |
+| Port skew (DR9) | within 5% of the period (65 ps) | 93.4 ps SS, 84.4 ps TT, 78.5 ps FF (open) | signoff-routed-two-lanes |
+| Clock-pin slew | 60 ps at TT | 427.8 ps, 1,307 pins over (open) | signoff-routed-two-lanes |
+| Cells | about 50,000 as placed | 60,740 after synthesis, 60,439 placed, 84,473 routed with hold buffers and fill | routed-two-lanes |
 | Lanes | 2 to 4 | 2 | implementation plan, Lane count |
 | Pass over 1,024 T-CONTs | 512 cycles (locked, for four lanes) | 1,024 cycles with two lanes (open) | bench, workload run |
 | Report to merged credit | at most 11 cycles | 3 cycles | bench, lead run |
-| SLVT share | at most 35% (base plan 25%) | 4.4% placed | placement-two-lanes |
-| Starting utilization | 52% of the free area | 51.99% | placement-two-lanes |
-| Outline aspect | about 4 | 3.76 (331.2 x 88.0 um core) | placement-two-lanes |
-| Scan | 16 chains within 10% | 16 chains of 949 to 950 flops, 4 lockup latches | placement-two-lanes |
-| Macro pins facing their logic | every macro | 6 of 12 face away (open) | placement-two-lanes |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bench, commit c5159e8 |
-| Setup and hold after the tree | 50 ps setup margin, hold met at FF | two lanes: hold repair stopped at -129.5 ps on macro inputs (RSZ-0060); four-lane trial: setup +49.8 ps, hold -140.3 ps | cts-two-lanes (commit 1ff6269), cts-four-lanes (commit 0d31018) |
-| IR drop, DRC, LVS, power, routing | every target of the requirements | not run yet | |
+| SLVT share | at most 35% (base plan 25%) | 3.3% routed | target check on routed-two-lanes |
+| Starting utilization | 52% of the free area | 51.99% | place check, placement-no-fences |
+| Outline aspect | about 4 | 3.76 (331.02 x 88.02 um core) | place check, placement-no-fences |
+| Scan | 16 chains within 10% | 16 chains of 949 and 950 flops, 4 lockup latches, all shifted in simulation | scan shift simulation on routed-two-lanes |
+| Reset | no control output unknown after reset (DR12) | passes | four-state simulation |
+| Macro pins facing their logic | every macro | 2 of 12 face away (open) | placement-no-fences |
+| Coverage | 90% of lines and branches, in CI | 99.65% of lines, 98.81% of branches | signoff-routed-two-lanes |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3%, control 90.0% | signoff-routed-two-lanes |
+| IR drop | at most 3% per rail | 1.43% (9.98 mV) | signoff-routed-two-lanes |
+| Power | reported | 99.16 mW in `func` at TT (macros 90.99) | signoff-routed-two-lanes |
+| DRC | no class of error beyond a stock block's | 194 markers of M6.W.2 at the power via stacks (open); 40 router violations (open) | signoff-routed-two-lanes |
+| LVS | clean | 6 shorts (open) | signoff-routed-two-lanes |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending`. The place check is written for placed databases: on the routed one its chain trace stops at hold buffers and its layer item stops with an error, and both stand in the pending list. ASAP7 has no antenna rules, so the antenna check has nothing to judge.
 
 ## Layout of the repository
 
@@ -63,4 +75,4 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make target-check` | insertion delay, skew, SLVT share and endpoints under 50 ps of the routed database, at each corner |
 | `make signoff` | rebuilds the level to GDS, then runs `signoff run signoff/dba_engine.toml` in full and the checks above (`scripts/signoff_all.sh`) |
 
-`NUM_CORES` (default 8) sets the flow's threads; runs repeat exactly at a fixed count, and the recorded runs used 10. Build results go to `build/`, which is not committed. The routed layout picture is drawn from the GDS by `klayout -zz -r scripts/gds_image.py -rd gds=FILE -rd image=PNG`.
+`NUM_CORES` (default 8) sets the flow's threads; runs repeat exactly at a fixed count. Run routed-two-lanes used 10 up to global routing and 14 after it, and detailed routing gave the same violation count at each pass with either. Build results go to `build/`, which is not committed. The routed layout picture is drawn from the GDS by `klayout -zz -r scripts/gds_image.py -rd gds=FILE -rd image=PNG`.
