@@ -17,7 +17,7 @@ Each row is one flow run that decided something. Timing is at the slow corner in
      - DRC
      - Area (um2)
    * - routed-two-lanes
-     - 9fd880f
+     - 7166240
      - 2
      - GDS, full sign-off (signoff-routed-two-lanes)
      - +33.6

@@ -1,7 +1,7 @@
 First routed run
 ================
 
-The netlist of the RTL of commit 1ff6269 (the frozen RTL) was taken from synthesis to GDS by ``make final`` at flow commit 9fd880f, with ``NUM_CORES`` = 10 up to global routing and 14 for detailed routing, fill and the GDS. Every stage ran from an empty build folder. Timing figures of the flow are its own, at both corners loaded in one session, with the SDC of ``func`` and ``scan_en`` free; the sign-off figures are in run signoff-routed-two-lanes.
+The netlist of the RTL of commit 1ff6269 (the frozen RTL) was taken from synthesis to GDS by ``make final`` with the flow settings of commit 7166240, with ``NUM_CORES`` = 10 up to global routing and 14 for detailed routing, fill and the GDS. Every stage ran from an empty build folder. Timing figures of the flow are its own, at both corners loaded in one session, with the SDC of ``func`` and ``scan_en`` free; the sign-off figures are in run signoff-routed-two-lanes.
 
 Placement and clock tree
 ------------------------

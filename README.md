@@ -12,7 +12,7 @@ The RTL is frozen at commit 1ff6269, the RTL of the routed run; no RTL file has 
 
 ## Targets and results
 
-Figures come from the runs named: routed-two-lanes and signoff-routed-two-lanes at commit 9fd880f (flow) with the RTL of commit 1ff6269, unless a row says otherwise. The engine is flat, so the sign-off command's timing is its flat timing.
+Figures come from the runs named: routed-two-lanes and signoff-routed-two-lanes with the flow settings of commit 7166240 with the RTL of commit 1ff6269, unless a row says otherwise. The engine is flat, so the sign-off command's timing is its flat timing.
 
 | Target | Requirement | Result | Run or source |
 |---|---|---|---|
