@@ -35,9 +35,10 @@ FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH),flow/floorplan.mk flow/floorpl
   flow/scan_swap.tcl flow/outline.tcl flow/pins.tcl flow/pin_edges.tcl flow/floorplan_post.tcl \
   flow/macro_place.tcl flow/macro_check.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_check.tcl)
 GPL_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/place.mk flow/scan_stitch.tcl scripts/scan_netlist.tcl)
-PLACE_HASH := $(call chain_hash,$(GPL_HASH),flow/fence_release.tcl flow/place_post.tcl)
+PLACE_HASH := $(call chain_hash,$(GPL_HASH),flow/resize_pre.tcl flow/fence_release.tcl flow/scan_enable_tree.tcl \
+  flow/place_post.tcl)
 CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_probe.tcl \
-  flow/clock_leaves.tcl)
+  flow/clock_leaves.tcl flow/scan_reorder.tcl)
 ROUTE_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
 FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/final_pre.tcl)
 

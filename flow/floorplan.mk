@@ -9,9 +9,12 @@ export DBA_CHANNEL = 4.0
 export DBA_HALO = 2.0
 export DBA_SLIVER = 5.0
 
-# Timing repair margins: setup is met with 50 ps to spare at the 1.30 ns base period
+# Timing repair margins: setup is met with 50 ps to spare at the 1.30 ns base period. The flow's
+# hold figure at the fast corner after global routing was 2.3 ps above sign-off's on the routed
+# layout (+3.2 against +0.9 ps, run routed-clock-leaves), so 10 ps of hold margin covers it. At
+# 20 ps, 18,496 endpoints lay inside the margin after the tree.
 export SETUP_SLACK_MARGIN = 50
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Macros

@@ -35,6 +35,9 @@ if {[dict size $sram] != 4 || [dict size $rf] != 4} {
 }
 set lanes [llength [lsort -unique [lmap key [dict keys $sram] {lindex $key 0}]]]
 set banks [expr {4 / $lanes}]
+if {$banks != 2} {
+  error "Outline: the floorplan is drawn for two lanes of two SRAM banks, found $lanes lanes"
+}
 set bay_sram {}
 set bay_rf {}
 dict for {key name} $sram {
@@ -123,21 +126,28 @@ foreach inst [$block getInsts] {
   dict set area $key [expr {[dict get $area $key] + $cell}]
 }
 
-# Share each lane's area between its bays
+# Share each lane's area between its three bays: one for each bank, and one between the two SRAMs
+# for the row register and read gating that both SRAMs share
 for {set bay 0} {$bay < 4} {incr bay} {
   set lane [expr {$bay / $banks}]
-  dict set area bay$bay [expr {[dict get $area lane$lane] / $banks}]
+  dict set area bay$bay [expr {[dict get $area lane$lane] / 3.0}]
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  dict set area share$lane [expr {[dict get $area lane$lane] / 3.0}]
 }
 
 # Core height: upright SRAM plus channel, on the row grid
 set rows [expr {int(ceil(($sram_h + $::env(DBA_CHANNEL)) / $row_height - 1e-6))}]
 set core_h [expr {$rows * $row_height}]
 
-# Columns west to east: macro columns are {kind lane orientation}, logic columns name their regions
+# Columns west to east: macro columns are {kind bay orientation}, logic columns name their regions.
+# The two SRAMs of a lane share their write data, address and row register, so they face each other
+# across the lane's shared bay. Back to back, the inner SRAM faced away from that logic (run
+# placement-no-fences).
 set columns {
-  {rf 0 MY} {logic bay0 {fabric bay0}} {sram 0 R0} {sram 1 MY} {logic bay1 {bay1}} {rf 1 R0}
-  {logic centre {centre other}} {rf 2 MY} {logic bay2 {bay2}} {sram 2 R0} {sram 3 MY}
-  {logic bay3 {bay3 hint}} {rf 3 R0}
+  {rf 0 MY} {logic bay0 {fabric bay0}} {sram 0 MY} {logic share0 {share0}} {sram 1 R0} {logic bay1 {bay1}}
+  {rf 1 R0} {logic centre {centre other}} {rf 2 MY} {logic bay2 {bay2}} {sram 2 MY} {logic share1 {share1}}
+  {sram 3 R0} {logic bay3 {bay3 hint}} {rf 3 R0}
 }
 
 # Fixed width: macros and the halos between them and the logic

@@ -10,7 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps stand 10.8 um apart, one under every M8 strap pair. Each strap takes a via stack down
+# to every rail of its net, and at 5.4 um these stacks left the router 11 violations beside them,
+# 3 of them shorts to VDD on M3 (run routed-clock-layers). The rails carry little current, so the
+# wider pitch costs little drop.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
