@@ -82,13 +82,17 @@ proc move_clock_leaves {block limit_um} {
 # whose 14 to 16 flops lie over 60 to 74 um, are split: their registers are halved along the longer
 # side of their box until each group spans at most the limit, and each group gets a buffer of its
 # own at its median, driven from the old leaf net. Every register of a split leaf gets the same one
-# extra buffer, so the leaf's registers stay balanced among themselves.
+# extra buffer, so the leaf's registers stay balanced among themselves. Leaves of two or three
+# registers are split too: after the first split, such leaves 45 to 115 um wide kept clock pins
+# over the slew limit (run routed-clock-leaves). Leaves that hold port registers stay whole, because
+# the extra buffer put the port registers of split leaves up to 155.2 ps after the mean of the
+# others (run routed-clock-leaves).
 proc leaf_groups {pins limit} {
   set xs [lmap pin $pins {lindex $pin 1}]
   set ys [lmap pin $pins {lindex $pin 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] < 4 || max($width, $height) <= $limit} {
+  if {[llength $pins] < 2 || max($width, $height) <= $limit} {
     return [list $pins]
   }
   set index [expr {$width >= $height ? 1 : 2}]
@@ -98,7 +102,7 @@ proc leaf_groups {pins limit} {
     [leaf_groups [lrange $sorted $half end] $limit]]
 }
 
-proc split_clock_leaves {block limit_um} {
+proc split_clock_leaves {block limit_um {keep {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {round($limit_um * $dbu)}]
   set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -124,14 +128,15 @@ proc split_clock_leaves {block limit_um} {
       if {[regexp {^BUF} [$master getName]] || [string match clkload* [[$iterm getInst] getName]]} {
         continue
       }
-      if {[$master isBlock] || ![$master isSequential] || [regexp {^ICG} [$master getName]]} {
+      if {[$master isBlock] || ![$master isSequential] || [regexp {^ICG} [$master getName]] ||
+          [dict exists $keep [[$iterm getInst] getName]]} {
         set leaf 0
         break
       }
       lassign [$iterm getAvgXY] - x y
       lappend pins [list $iterm $x $y]
     }
-    if {$driver eq "" || !$leaf || [llength $pins] < 4 || [llength [$net getBTerms]] ||
+    if {$driver eq "" || !$leaf || [llength $pins] < 2 || [llength [$net getBTerms]] ||
         ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
@@ -164,4 +169,216 @@ proc split_clock_leaves {block limit_um} {
   }
   puts [format "Clock leaves: %d leaf nets over %.0f um split, %d buffers added" $split $limit_um $added]
   return $added
+}
+
+# Port registers far from the mean arrival of their clock are pulled in after the leaf edits. A late
+# register moves up the tree to the net whose arrival comes nearest the mean, and an early one gets
+# BUFx2 cells ahead of its clock pin, about 25 ps each at the slow corner. Arrivals are the slow
+# corner's on estimated wires.
+proc balance_port_registers {block names limit_ps} {
+  set arrivals [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set clock [instance_clock $inst]
+    set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
+    dict lappend arrivals $clock [list $inst $arrival]
+  }
+  set small [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set moved 0
+  set delayed 0
+  set added 0
+  dict for {clock entries} $arrivals {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $entries]}]
+    foreach entry $entries {
+      lassign $entry inst arrival
+      set clock_pin [$inst findITerm CLK]
+      if {$arrival > $mean + $limit_ps} {
+        set net [$clock_pin getNet]
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
+          continue
+        }
+        set base [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+        set best $net
+        set best_error [expr {$arrival - $mean}]
+        for {set depth 0} {$depth < 8} {incr depth} {
+          set buffer [$driver getInst]
+          if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+            break
+          }
+          set upper [[$buffer findITerm A] getNet]
+          set driver [net_driver $upper]
+          if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
+            break
+          }
+          set upper_arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+          set estimate [expr {$arrival - $base + $upper_arrival}]
+          if {abs($estimate - $mean) < abs($best_error)} {
+            set best $upper
+            set best_error [expr {$estimate - $mean}]
+          }
+        }
+        if {$best ne $net} {
+          $clock_pin disconnect
+          $clock_pin connect $best
+          incr moved
+        }
+      } elseif {$arrival < $mean - $limit_ps} {
+        set count [expr {max(1, int(round(($mean - $arrival) / 25.0)))}]
+        set net [$clock_pin getNet]
+        lassign [$clock_pin getAvgXY] - x y
+        $clock_pin disconnect
+        for {set index 0} {$index < $count} {incr index} {
+          set buffer [odb::dbInst_create $block $small "clkbuf_port_$added"]
+          set out [odb::dbNet_create $block "clknet_port_$added"]
+          $out setSigType CLOCK
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $out
+          $buffer setLocation [expr {$x - [$small getWidth] / 2}] [expr {$y - [$small getHeight] / 2}]
+          $buffer setPlacementStatus PLACED
+          $buffer setSourceType TIMING
+          set net $out
+          incr added
+        }
+        $clock_pin connect $net
+        incr delayed
+      }
+    }
+    puts [format "Port registers: %s mean %.1f ps over %d registers" $clock $mean [llength $entries]]
+  }
+  puts "Port registers: $moved late registers moved up the tree, $delayed early ones delayed by $added buffers"
+}
+
+# Clock gates whose registers arrive far from the mean of all registers of their clock are moved in
+# the tree. After the leaf edits the registers of each gate lay within 15 ps of each other on
+# average, but the gates' means spread from 411 to 539 ps at the slow corner, because the builder
+# balanced the gates as sinks without their own subtrees (run placement probe of the shared-bay
+# floorplan). A late gate moves up to the net whose arrival brings its registers nearest the mean,
+# and an early one gets BUFx2 cells ahead of its clock pin. The arrivals are read again after each
+# pass, since the first estimate of a buffer's delay is rough.
+proc gate_register_arrivals {block} {
+  set gates [dict create]
+  set counts [dict create]
+  set totals [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [regexp {^ICG} [$master getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set clock [clock_port $clock_pin]
+    dict incr counts $clock
+    dict set totals $clock [expr {([dict exists $totals $clock] ? [dict get $totals $clock] : 0.0) + $arrival}]
+    set net [$clock_pin getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {[regexp {^ICG} [[$buffer getMaster] getName]]} {
+        dict lappend gates [$buffer getName] $arrival
+        break
+      }
+      set net [[$buffer findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+  }
+  set means [dict create]
+  dict for {clock count} $counts {
+    dict set means $clock [expr {[dict get $totals $clock] / $count}]
+  }
+  return [list $gates $means]
+}
+
+proc balance_clock_gates {block limit_ps passes} {
+  set small [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    lassign [gate_register_arrivals $block] gates means
+    set moved 0
+    set delayed 0
+    set worst 0.0
+    dict for {name arrivals} $gates {
+      set gate [$block findInst $name]
+      set clock_pin [$gate findITerm CLK]
+      set mean [dict get $means [clock_port $clock_pin]]
+      set sum 0.0
+      foreach arrival $arrivals {
+        set sum [expr {$sum + $arrival}]
+      }
+      set error [expr {$sum / [llength $arrivals] - $mean}]
+      set worst [expr {max($worst, abs($error))}]
+      if {abs($error) <= $limit_ps} {
+        continue
+      }
+      set net [$clock_pin getNet]
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
+        continue
+      }
+      set base [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+      if {$error > 0} {
+        set best $net
+        set best_error $error
+        for {set depth 0} {$depth < 8} {incr depth} {
+          set buffer [$driver getInst]
+          if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+            break
+          }
+          set upper [[$buffer findITerm A] getNet]
+          set driver [net_driver $upper]
+          if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
+            break
+          }
+          set upper_arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+          set estimate [expr {$error - ($base - $upper_arrival)}]
+          if {abs($estimate) < abs($best_error)} {
+            set best $upper
+            set best_error $estimate
+          }
+        }
+        if {$best ne $net} {
+          $clock_pin disconnect
+          $clock_pin connect $best
+          incr moved
+        }
+      } else {
+        set count [expr {max(1, int(round(-$error / 20.0)))}]
+        lassign [$clock_pin getAvgXY] - x y
+        $clock_pin disconnect
+        for {set index 0} {$index < $count} {incr index} {
+          set buffer [odb::dbInst_create $block $small "clkbuf_gate_$added"]
+          set out [odb::dbNet_create $block "clknet_gate_$added"]
+          $out setSigType CLOCK
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $out
+          $buffer setLocation [expr {$x - [$small getWidth] / 2}] [expr {$y - [$small getHeight] / 2}]
+          $buffer setPlacementStatus PLACED
+          $buffer setSourceType TIMING
+          set net $out
+          incr added
+        }
+        $clock_pin connect $net
+        incr delayed
+      }
+    }
+    puts [format "Clock gates: pass %d, worst gate %.1f ps from its clock's mean, %d moved up, %d delayed" \
+      $pass $worst $moved $delayed]
+  }
+  puts "Clock gates: $added delay buffers ahead of clock gates"
 }

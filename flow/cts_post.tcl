@@ -60,7 +60,22 @@ foreach entry $::macro_clocks {
 # Leaf clock buffers onto their registers, and leaves that spread too far split (clock_leaves.tcl)
 source $::env(DBA_FLOW)/clock_leaves.tcl
 move_clock_leaves $block 10.0
-split_clock_leaves $block 20.0
+set keep [dict create]
+foreach name $::port_registers {
+  dict set keep $name 1
+}
+split_clock_leaves $block 20.0 $keep
+
+# Bring each clock gate's registers to within 10 ps of their clock's mean arrival, then the port
+# registers to within 25 ps
+detailed_placement
+balance_clock_gates $block 10.0 3
+estimate_parasitics -placement
+balance_port_registers $block $::port_registers 25.0
+
+# Reorder the scan chains by clock leaf (scan_reorder.tcl)
+source $::env(DBA_FLOW)/scan_reorder.tcl
+reorder_scan_chains $block
 
 # Read the SDC again with the tree built, so port delays count from the mean clock arrival
 set ::clock_tree_built 1

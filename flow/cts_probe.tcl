@@ -111,3 +111,31 @@ probe_stats "ungated register clocks" $free
 probe_stats "gated register clocks" $gated
 probe_stats "macro clocks" $macros
 puts "Probe: hold misses before repair: D $hold_d, SI $hold_si, SE $hold_other, macro inputs $hold_macro"
+
+# Port registers against the mean of their clock
+if {[info exists ::port_registers]} {
+  set arrivals [dict create]
+  foreach name $::port_registers {
+    set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict lappend arrivals [instance_clock [$block findInst $name]] $arrival
+    }
+  }
+  dict for {clock values} $arrivals {
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    set mean [expr {$sum / [llength $values]}]
+    set spread [lmap value $values {expr {abs($value - $mean)}}]
+    set over 0
+    foreach value $spread {
+      if {$value > 50.0} {
+        incr over
+      }
+    }
+    probe_stats "port registers $clock" $values
+    puts [format "Probe: port registers %s: largest distance from the mean %.1f ps, %d over 50 ps" $clock \
+      [tcl::mathfunc::max {*}$spread] $over]
+  }
+}
