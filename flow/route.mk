@@ -4,7 +4,6 @@
 export PRE_GLOBAL_ROUTE_TCL = $(DBA_FLOW)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DBA_FLOW)/route_post.tcl
 
-# Detailed routing ends at pass number 5, its sixth. The first routed run was stopped in its ninth
-# pass: after pass 4 it had 60 violations, after pass 8 37, all in one spot of M6 over the lane 1
-# SRAMs, at about seven minutes a pass (run routed-two-lanes). What is left goes to the ECO stage.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Detailed routing runs until it converges (the router's own limit of 64 passes). The runs that were
+# stopped at a fixed pass left 9 to 11 violations beside supply via stacks (runs routed-clock-layers
+# and routed-clock-leaves), and their last passes still removed violations.
