@@ -149,9 +149,15 @@ Floorplan
 
 The outline is a strip between the burst receivers to the north and the framers to the south. The core height is set by the 84 um SRAM, which stands upright (R0 or MY) so that its M4 pins stay on a horizontal layer.
 
-The bays are, from west to east: the fabric logic with the west pins, lane 0, lane 1, the centre, lane 2, lane 3, and the hint intake at the east edge. A bay holds ``[register files | lane logic | SRAM]``, with every macro's pins facing the lane logic, and neighbouring bays are mirrored so that their SRAMs stand back to back. The two register files of a bay stand in one column, one flush with the north edge and one with the south. The end bays put that column on the die edge, so that the hint bus and the west nets enter through the gap between the two register files. The centre holds the report intake under the north pins and the pass control, crossbar and builders over the south pins.
+The columns are, from west to east: the fabric logic with the west pins, lane 0, the centre, lane 1, and the hint intake at the east edge. Each lane spans three logic bays and four macro columns:
 
-With two lanes, each lane has two bays, one for each SRAM bank, and the placer is free to put any cell in any bay. An earlier floorplan fenced the lane registers into their bays, but flat synthesis leaves the combinational cells without a module name, and the placer kept every unfenced cell out of the fences. That packed the centre at a density of 0.83 and overflowed global routing beside the inner register-file columns (run placement-no-fences). Without fences the builders also spread into the outer bays, and the inner SRAM of each lane faces away from its logic, which lies beyond the lane's other SRAM.
+.. code-block:: text
+
+   [register files | bank 0 bay | SRAM bank 0 > shared bay < SRAM bank 1 | bank 1 bay | register files]
+
+The two SRAMs of a lane share their address, write data and row register (``sla_row``), so they face each other across the shared bay, and every read-gating cell of either SRAM stands there too. Each register-file column faces its bank's bay. The two register files of a column stand one flush with the north edge and one with the south. The end columns stand on the die edge, so that the hint bus and the west nets enter through the gap between the two register files. The centre holds the report intake under the north pins and the pass control, crossbar and builders over the south pins. The placer is free to put any cell in any bay.
+
+An earlier floorplan fenced the lane registers into their bays, but flat synthesis leaves the combinational cells without a module name, and the placer kept every unfenced cell out of the fences. That packed the centre at a density of 0.83 and overflowed global routing beside the inner register-file columns (run placement-no-fences). The next floorplan stood a lane's two SRAMs back to back, and the inner SRAM of each lane faced away from the row register and read gating, which the placer put beyond the lane's other SRAM (2 of 12 macros, run placement-no-fences). With the shared bay the place check finds every macro facing its logic (run routed-shared-bay).
 
 Size and outline
 ^^^^^^^^^^^^^^^^
@@ -180,20 +186,27 @@ The outline follows from the synthesized cell area, counted with every flop as t
    * - Aspect of the core
      - 3.76
 
-The aspect stays under the four of the requirements because the SRAM fixes the height and the utilization target fixes the area. Rotating the SRAM would turn its M4 pins and straps across the layer's direction, so it was not done. The macro columns and their halos take 128.3 um of the width, and the five logic columns share the remaining 202.7 um in proportion to the cell area of each bay. The outline is fixed at the RTL freeze below.
+The aspect stays under the four of the requirements because the SRAM fixes the height and the utilization target fixes the area. Rotating the SRAM would turn its M4 pins and straps across the layer's direction, so it was not done. The macro columns and their halos take 128.3 um of the width, and the seven logic columns share the remaining 202.7 um in proportion to the cell area of each bay. A lane's named area is split in three equal parts between its three bays. The outline is fixed at the RTL freeze below.
 
 Power, clock and test
 ---------------------
 
-The grid has M1 and M2 followpins, M5 straps over the core and the macros, and an M8 and M9 mesh that carries the current to block pins on M9. M6 and M7 carry no power, so signals use M1 to M7. The via stacks from the M5 straps to M8 are at most four cuts tall: a stack as tall as the 0.8 um M8 strap left M6 pieces 774 nm tall, over the 640 nm maximum width of M6, and blocked the M6 tracks under the straps, which over the SRAMs are the only horizontal routing (run signoff-routed-two-lanes).
+The grid has M1 and M2 followpins, M5 straps over the core and the macros, and an M8 and M9 mesh that carries the current to block pins on M9. M6 and M7 carry no power, so signals use M1 to M7. Over the core the M5 straps stand 10.8 um apart. Each strap has a via stack down to every rail of its net, and at a 5.4 um pitch these stacks left the router 11 violations beside them, 3 of them shorts to VDD on M3 (run routed-clock-layers). The rails carry little current, so the wider pitch adds little drop. The via stacks from the M5 straps to M8 are at most four cuts tall: a stack as tall as the 0.8 um M8 strap left M6 pieces 774 nm tall, over the 640 nm maximum width of M6, and blocked the M6 tracks under the straps, which over the SRAMs are the only horizontal routing (run signoff-routed-two-lanes).
 
-``core_clk`` has one tree built by the stock builder from the root. The project's script estimates clock wires on M5, gives the buffer list, and takes the macros' clock pins off before the tree. The builder puts the 262 clock gates on a tree of their own and balances it against the free registers. After the tree, each macro clock pin gets a BUFx4 of its own, driven from the first clock net up the tree whose arrival lies at least 100 ps before the register that shared the macro's net, so the macro captures no later than the registers that feed it launch. Port registers are not behind clock gates. The SDC is read again after the tree, so that port budgets count from the mean clock arrival.
+``core_clk`` has one tree built by the stock builder from the root. Before the tree, the project's script checks that no port register is behind a clock gate, moves each of the 262 clock gates onto the median of its registers, and takes the macros' clock pins off. The builder then builds one small tree behind each gate and balances the gates as sinks against the free registers. The script estimates clock wires on M5 and gives the buffer list.
 
-The builder clusters the registers behind a clock gate by the leaf buffer's load and puts the leaf buffers at branch points of the gate's own small tree, which can lie 50 to 108 um from the registers they drive, and the flops of a builder row spread over 60 to 74 um. The routed clock pins then had up to 428 ps of slew against 60 ps (run signoff-routed-two-lanes). After the tree, the project's script moves each leaf buffer that lies more than 10 um from the median of its registers onto that median, with the builder's dummy loads, and splits each leaf whose registers spread over more than 20 um into groups, each with a buffer of its own. In run routed-clock-leaves this took clock-pin slew from 1,353 pins over the limit to 6, but the extra buffer on split leaves spread the port registers' arrivals to 155.2 ps from the mean at SS, against the 65 ps of DR9; leaves that hold port registers need to be left whole or split alike, which is open. Global routing is asked to keep clock nets on M4 to M7, whose resistance is half that of M2 and M3, but global routing applies that range only to clock nets that drive other clock buffers, so the leaf nets, which carry most of the clock wire, stay on the signal layers: in run routed-clock-layers the routed clock nets still had 47% of their wire on M2 and M3, as before.
+After the tree the script edits the leaves and balances the tree in four steps:
 
-Hold is repaired at both corners with a 20 ps margin, with ``scan_en`` free, so shift paths are repaired too. A chain link from QN to SI has no logic, and most links across gated branches need a delay cell. The platform bars the HB delay cells with every other ``*xp*`` cell, so the repair after the tree frees them; with BUFx2 alone it took two buffers a link and ran out of buffers.
+1. Each macro clock pin gets a BUFx4 of its own, driven from the first clock net up the tree whose arrival lies at least 100 ps before the register that shared the macro's net, so the macro captures no later than the registers that feed it launch.
+2. Each leaf buffer that lies more than 10 um from the median of its registers is moved onto that median, and each leaf whose registers spread over more than 20 um is split into groups, each with a buffer of its own. Leaves that hold port registers stay whole. The builder puts the leaf buffers of a gate's tree at its branch points, up to 108 um from their registers, and the routed clock pins had up to 428 ps of slew against 60 ps before this step (run signoff-routed-two-lanes). Splitting the leaves of port registers spread the port registers' arrivals to 155.2 ps from the mean (run routed-clock-leaves).
+3. Each clock gate whose registers arrive more than 10 ps from the mean of all registers of its clock moves up the tree, or gets BUFx2 cells ahead of its clock pin, in three passes. The registers behind one gate lie within 15 ps of each other on average, but the builder left the gates' means from 411 to 539 ps at the slow corner.
+4. Port registers more than 25 ps from their clock's mean are moved up the tree or delayed the same way.
 
-Every register is a scan flop after the swap, with synchronous resets, in 16 chains stitched by placement. Clock gates are kit ICG cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``.
+The SDC is read again after these steps, so that port budgets count from the mean clock arrival. Global routing is asked to keep clock nets on M4 to M7, whose resistance is half that of M2 and M3, but global routing applies that range only to clock nets that drive other clock buffers, so the leaf nets stay on the signal layers. The leaf edits keep those nets short.
+
+Every register is a scan flop after the swap, with synchronous resets, in 16 chains stitched by placement. Clock gates are kit ICG cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``, which reaches its 15,455 loads through a buffer tree of its own, built after global placement in groups of at most 32 loads within 15 um. Once the clock tree is built, the chains are reordered by clock leaf. Each chain keeps its flops, ports, domain order and lockup latch, but inside a domain the flops of one leaf follow each other, and leaves under one parent net come together. A link from QN to SI has no logic, so a link across leaves needed a delay cell wherever the capture clock came later: the reorder took SI pins missing hold before repair from 4,151 to 738 on the placement probe, and doubled the scan wire to about 63 mm.
+
+Hold is repaired at both corners with a 10 ps margin, with ``scan_en`` free, so shift paths are repaired too. The flow's hold figure at the fast corner after global routing stood 2.3 ps above sign-off's on the routed layout (run routed-clock-leaves), and at a 20 ps margin 18,496 endpoints lay inside the margin after the tree. The platform bars the HB delay cells with every other ``*xp*`` cell, so the repair after the tree frees them. Slew and capacitance are repaired with 20% off the Liberty limits, because routed wires left 71 pins over the slew limit where estimated wires had met it (run routed-clock-layers).
 
 Derived sizes and margins
 -------------------------
