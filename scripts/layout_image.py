@@ -48,7 +48,7 @@ def fill(area, colour):
             row[x] = colour
 
 
-# Draw cells, then macros, then pins
+# Draw cells, then halos and macros, then pins
 for fields in rows[1:]:
     if fields[0] == "cell":
         name = fields[5]
@@ -56,11 +56,21 @@ for fields in rows[1:]:
         if "TAPCELL" in name or name.startswith("PHY_"):
             continue
         fill(box(fields), colour)
+halo = next((int(fields[1]) for fields in rows if fields[0] == "halo"), 0)
+for fields in rows[1:]:
+    if fields[0] == "macro":
+        lx, ly, ux, uy = (int(value) for value in fields[1:5])
+        fill(box(["halo", lx - halo, ly - halo, ux + halo, uy + halo]), (110, 40, 40))
 for fields in rows[1:]:
     if fields[0] == "macro":
         x0, y0, x1, y1 = box(fields)
         fill((x0, y0, x1, y1), (200, 200, 200))
         fill((x0 + 2, y0 + 2, x1 - 2, y1 - 2), (90, 90, 100))
+        # Mark the pin edge
+        if fields[6] == "west":
+            fill((x0, y0, x0 + 3, y1), (255, 230, 0))
+        else:
+            fill((x1 - 3, y0, x1, y1), (255, 230, 0))
 for fields in rows[1:]:
     if fields[0] == "pin":
         x0, y0, x1, y1 = box(fields)

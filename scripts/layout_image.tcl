@@ -7,12 +7,23 @@ set out [open $::env(DBA_SHAPES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
 
-# List macros and cells with their boxes
+# List macros with their halo and pin side, and cells without fill and taps
+set halo [expr {round([expr {[info exists ::env(DBA_HALO)] ? $::env(DBA_HALO) : 2.0}] * [$block getDbUnitsPerMicron])}]
+puts $out "halo $halo"
 set count 0
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
   set box [$inst getBBox]
-  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [string map {\\ {}} [$inst getName]]"
+  set name [string map {\\ {}} [$inst getName]]
+  if {[$master isBlock]} {
+    set side [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
+    puts $out "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name $side"
+  } else {
+    puts $out "cell [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name"
+  }
   incr count
 }
 
