@@ -45,7 +45,7 @@ FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/final_pre.tcl)
 # A stamp is stale when its database is gone
 stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
 
-.PHONY: all synth floorplan gpl place place-check check-cases flow-checks early bench ci \
+.PHONY: all synth floorplan gpl place hold-buffers route-repair place-check check-cases flow-checks early bench ci \
   cts route final gds target-check xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
 
 all: place
@@ -157,3 +157,19 @@ signoff: final
 
 clean-flow:
 	rm -rf $(WORK)
+
+# Post-route repair trial on the routed database, written to 5_2_2_route_repair.odb. Its detailed
+# routing of the changed nets does not converge yet (run signoff-shared-bay), so the route stage does
+# not use it.
+route-repair: route
+	DBA_REPAIR_INPUT=5_2_route.odb DBA_REPAIR_OUTPUT=$(RESULTS)/5_2_2_route_repair.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_2_route_repair
+
+# Hold buffers by endpoint class in a database after the tree: HOLD_DB=... picks another one
+HOLD_DB ?= $(RESULTS)/6_final.odb
+hold-buffers:
+	DBA_DB=$(HOLD_DB) $(OPENROAD) -exit -no_splash scripts/hold_buffers.tcl | tee $(REPORTS)/hold_buffers.txt
+
+# ECO revision and hand-off views
+include eco/eco.mk
+include scripts/views.mk

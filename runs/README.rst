@@ -16,6 +16,16 @@ Each row is one flow run that decided something. Timing is at the slow corner in
      - Overflow
      - DRC
      - Area (um2)
+   * - routed-shared-bay
+     - 3f6301c
+     - 2
+     - GDS, full sign-off (signoff-shared-bay)
+     - +86.0
+     - 0
+     - -3.1 (FF, both modes)
+     - 0
+     - 0
+     - 11,084 (71,384 cells without fill and taps)
    * - routed-clock-leaves
      - 40ed8c9
      - 2
@@ -109,6 +119,6 @@ Each row is one flow run that decided something. Timing is at the slow corner in
 
 The hold figures are before hold repair, which the flow makes after the clock tree.
 
-Records: ``routed-clock-leaves.rst`` (the clock leaves moved and split, with its sign-off timing), ``routed-clock-layers.rst`` (the frozen RTL to GDS again, with short supply via stacks and the clock settings), ``signoff-routed-clock-layers.rst`` (its full sign-off), ``signoff-shift-bounds.rst`` (the shift constraints' crossing bounds, timed on the layout of routed-two-lanes), ``routed-two-lanes.rst`` (placement to GDS of the frozen RTL), ``signoff-routed-two-lanes.rst`` (its full sign-off, with every miss), ``placement-no-fences.rst`` and ``route-two-lanes.rst`` (fences removed, global-route layer adjustment), ``cts-two-lanes-hung.rst`` (macro clocks and hold cells), ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter), ``cts-two-lanes.rst`` (macro clock latency and hold) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``routed-clock-leaves.png``, ``routed-clock-layers.png`` and ``routed-two-lanes.png``, drawn from the GDS by ``scripts/gds_image.py``; ``placement-four-lanes.png``, ``placement-two-lanes.png`` and ``placement-no-fences.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
+Records: ``routed-shared-bay.rst`` (shared SRAM bays, halved M5 straps, balanced clock gates, scan chains reordered by leaf, routed to zero violations), ``signoff-shared-bay.rst`` (its full sign-off), ``routed-clock-leaves.rst`` (the clock leaves moved and split, with its sign-off timing), ``routed-clock-layers.rst`` (the frozen RTL to GDS again, with short supply via stacks and the clock settings), ``signoff-routed-clock-layers.rst`` (its full sign-off), ``signoff-shift-bounds.rst`` (the shift constraints' crossing bounds, timed on the layout of routed-two-lanes), ``routed-two-lanes.rst`` (placement to GDS of the frozen RTL), ``signoff-routed-two-lanes.rst`` (its full sign-off, with every miss), ``placement-no-fences.rst`` and ``route-two-lanes.rst`` (fences removed, global-route layer adjustment), ``cts-two-lanes-hung.rst`` (macro clocks and hold cells), ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter), ``cts-two-lanes.rst`` (macro clock latency and hold) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``routed-shared-bay.png`` (drawn from the GDS), ``routed-shared-bay-units.png`` (routed cells by unit with halos and pin edges, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py``) and ``routed-shared-bay-congestion.png`` (the flow's congestion map, scaled down), ``routed-clock-leaves.png``, ``routed-clock-layers.png`` and ``routed-two-lanes.png``, drawn from the GDS by ``scripts/gds_image.py``; ``placement-four-lanes.png``, ``placement-two-lanes.png`` and ``placement-no-fences.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
 
-``signoff.csv`` is generated: ``signoff run signoff/dba_engine.toml --record`` writes it, and the sign-off's ``record`` check compares later runs with it. The file in the repository was written by run signoff-routed-clock-layers.
+``signoff.csv`` is generated: ``signoff run signoff/dba_engine.toml --record`` writes it, and the sign-off's ``record`` check compares later runs with it. The file in the repository was written by run signoff-shared-bay.

@@ -1,0 +1,111 @@
+# ECO round procedures
+
+proc eco_setting {name {default "\0"}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq "\0"} {
+    error "ECO: $name is not set"
+  }
+  return $default
+}
+
+# Fill, decap and tap cells are neither counted nor compared
+proc eco_physical {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} \
+    || [string match ENDCAP* [$master getType]] || [$master isFiller]}]
+}
+
+# {instance {master x y orientation}} of the counted cells
+proc eco_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![eco_physical $master]} {
+      dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $cells
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# The LVT and SLVT views of a cell differ only in their implant layers
+proc eco_same_footprint {master other} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} master
+  regsub {_ASAP7_75t_(L|SL|R)$} $other {} other
+  return [expr {$master eq $other}]
+}
+
+proc eco_slvt_share {block} {
+  set total 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [eco_physical $master]} {
+      continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / max($total, 1)}]
+}
+
+# Read the functional constraints against the built tree, at the round's period
+proc eco_read_sdc {} {
+  set period [eco_setting ECO_PERIOD_PS ""]
+  if {$period ne ""} {
+    set ::env(CORE_PERIOD_PS) $period
+  }
+  set ::clock_tree_built 1
+  read_sdc_strict [eco_setting ECO_SDC $::env(DBA_SDC_FILE)]
+  set_propagated_clock [all_clocks]
+}
+
+# Extract the routed wires with the platform's rules and annotate every corner
+proc eco_extract {spef} {
+  if {![info exists ::eco_process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_process_corner 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+  puts "ECO: parasitics extracted and read at corners $::env(CORNERS)"
+}
+
+proc eco_timing {label prefix} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "ECO timing, %s, %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+      $label $corner {*}$figures]
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 -format end \
+      > ${prefix}_setup_$corner.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -format end \
+      > ${prefix}_hold_$corner.txt
+  }
+  report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -group_path_count 3 -fields {slew cap fanout} \
+    > ${prefix}_setup_paths.txt
+  report_check_types -max_slew -max_capacitance -violators -format end > ${prefix}_electrical.txt
+  puts [format "ECO timing, %s: %d slew and %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}

@@ -1,0 +1,107 @@
+# ECO revision at 1.25 ns
+
+# Rounds and margins
+ECO_PERIOD_PS ?= 1250
+ECO_SETUP_MARGIN ?= 50
+ECO_HOLD_MARGIN ?= 20
+ECO_CAP_MARGIN ?= 10
+
+# Slew repair sees its nets through global-route estimates, which read lower than the extracted wires.
+# On the layout of run routed-clock-leaves it left 15 of 61 slew misses with no margin, and 7 with 20 %.
+ECO_SLEW_MARGIN ?= 20
+ECO_SLVT_LIMIT ?= 35
+ECO_TOUCH_LIMIT ?= 5
+ECO_THREADS ?= $(NUM_CORES)
+ECO_LOCK ?= $(WORK)/drt.lock
+ECO_SIGNOFF_ARGS ?=
+
+# The base's routed database, and the stamp that the rounds wait for (empty for a database made elsewhere)
+ECO_BASE ?= $(RESULTS)/6_final.odb
+ECO_BASE_STAMP ?= $(STAMPS)/final-$(FINAL_HASH)
+
+ECO_DESIGN := $(WORK)/results/asap7/dba_engine
+ECO_STAMPS := $(WORK)/stamps/eco
+ECO_FILES := eco/eco.mk eco/common.tcl eco/repair.tcl eco/route.tcl eco/touched.tcl flow/sdc_strict.tcl \
+  flow/route_pre.tcl constraints/func.sdc constraints/common.sdc
+
+# Round hashes chain the base's final hash, so a new base reruns every round
+ECO_SETUP_HASH := $(call chain_hash,$(FINAL_HASH) setup $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_SLVT_LIMIT) \
+  $(ECO_TOUCH_LIMIT) $(abspath $(ECO_BASE)),$(ECO_FILES))
+ECO_HOLD_HASH := $(call chain_hash,$(ECO_SETUP_HASH) hold $(ECO_HOLD_MARGIN),$(ECO_FILES))
+ECO_ELECTRICAL_HASH := $(call chain_hash,$(ECO_HOLD_HASH) electrical $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN),$(ECO_FILES))
+ECO_FINAL_HASH := $(call chain_hash,$(ECO_ELECTRICAL_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
+
+eco_stale = $(if $(wildcard $(ECO_DESIGN)/$(1)),,force)
+
+eco_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+# One round: repair, detailed routing under the machine's routing lock, and the touched count.
+# $(1) round, $(2) input database, $(3) repairs
+define eco_round
+rm -f $(ECO_STAMPS)/$(1)-*
+rm -rf $(ECO_DESIGN)/eco_$(1)
+mkdir -p $(ECO_DESIGN)/eco_$(1)
+ECO_INPUT=$(abspath $(2)) ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb ECO_REPAIRS='$(3)' \
+  ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLVT_LIMIT=$(ECO_SLVT_LIMIT) \
+  ECO_THREADS=$(ECO_THREADS) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair
+ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb ECO_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_final.odb \
+  ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_THREADS=$(ECO_THREADS) \
+  flock $(ECO_LOCK) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route
+ECO_START=$(abspath $(2)) ECO_BASE=$(abspath $(ECO_BASE)) ECO_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_final.odb \
+  ECO_TOUCH_LIMIT=$(ECO_TOUCH_LIMIT) ECO_REPORTS=$(WORK)/reports/asap7/dba_engine/eco_$(1) \
+  $(OPENROAD) -exit -no_splash eco/touched.tcl 2>&1 | tee $(WORK)/logs/asap7/dba_engine/eco_$(1)/eco_touched.log
+mkdir -p $(ECO_STAMPS) && touch $@
+endef
+
+.PHONY: eco eco-setup eco-hold eco-electrical eco-equiv eco-equiv-setup eco-equiv-hold eco-equiv-electrical \
+  eco-signoff eco-cases
+
+eco-setup: $(ECO_STAMPS)/setup-$(ECO_SETUP_HASH)
+$(ECO_STAMPS)/setup-$(ECO_SETUP_HASH): $(call eco_stale,eco_setup/6_final.odb) | $(ECO_BASE_STAMP)
+	@echo "== ECO round: setup at $(ECO_PERIOD_PS) ps ($(ECO_SETUP_HASH))"
+	$(call eco_round,setup,$(ECO_BASE),setup)
+
+eco-hold: $(ECO_STAMPS)/hold-$(ECO_HOLD_HASH)
+$(ECO_STAMPS)/hold-$(ECO_HOLD_HASH): $(call eco_stale,eco_hold/6_final.odb) | $(ECO_STAMPS)/setup-$(ECO_SETUP_HASH)
+	@echo "== ECO round: hold ($(ECO_HOLD_HASH))"
+	$(call eco_round,hold,$(ECO_DESIGN)/eco_setup/6_final.odb,hold)
+
+# Slew and capacitance, then hold misses that the new buffers may have made
+eco-electrical: $(ECO_STAMPS)/electrical-$(ECO_ELECTRICAL_HASH)
+$(ECO_STAMPS)/electrical-$(ECO_ELECTRICAL_HASH): $(call eco_stale,eco_electrical/6_final.odb) \
+    | $(ECO_STAMPS)/hold-$(ECO_HOLD_HASH)
+	@echo "== ECO round: slew and capacitance ($(ECO_ELECTRICAL_HASH))"
+	$(call eco_round,electrical,$(ECO_DESIGN)/eco_hold/6_final.odb,electrical hold)
+
+# Final report and GDS of the last round, as the flow writes them
+# The flow's final step starts from 6_1_fill, and 6_final.sdc is a copy of its constraints.
+eco: $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
+$(ECO_STAMPS)/final-$(ECO_FINAL_HASH): $(call eco_stale,eco/6_final.gds) | $(ECO_STAMPS)/electrical-$(ECO_ELECTRICAL_HASH)
+	@echo "== ECO final report and GDS ($(ECO_FINAL_HASH))"
+	rm -f $(ECO_STAMPS)/final-*
+	rm -rf $(ECO_DESIGN)/eco
+	mkdir -p $(ECO_DESIGN)/eco
+	cp $(ECO_DESIGN)/eco_electrical/6_final.odb $(ECO_DESIGN)/eco/6_1_fill.odb
+	cp $(ECO_DESIGN)/eco_electrical/6_final.sdc $(ECO_DESIGN)/eco/6_1_fill.sdc
+	cp $(ECO_DESIGN)/eco/6_1_fill.sdc $(ECO_DESIGN)/eco/6_final.sdc
+	$(call eco_orfs,eco) do-6_report do-gds
+	mkdir -p $(ECO_STAMPS) && touch $@
+
+# Each round's netlist against the frozen RTL, each run in its own folder
+eco-equiv: eco-equiv-setup eco-equiv-hold eco-equiv-electrical
+eco-equiv-setup: $(ECO_STAMPS)/setup-$(ECO_SETUP_HASH)
+eco-equiv-hold: $(ECO_STAMPS)/hold-$(ECO_HOLD_HASH)
+eco-equiv-electrical: $(ECO_STAMPS)/electrical-$(ECO_ELECTRICAL_HASH)
+eco-equiv-setup eco-equiv-hold eco-equiv-electrical:
+	$(SIGNOFF) run signoff/dba_engine_eco.toml -D variant=eco_$(@:eco-equiv-%=%) $(ECO_SIGNOFF_ARGS) \
+	  -j $(ECO_THREADS) --only equiv,rtl --out build/signoff/eco_$(@:eco-equiv-%=%)-equiv
+
+eco-signoff: eco
+	$(SIGNOFF) run signoff/dba_engine_eco.toml $(ECO_SIGNOFF_ARGS) -j $(ECO_THREADS) --out build/signoff/eco
+
+# Bad inputs for the touched count
+eco-cases:
+	eco/run_cases.sh $(ECO_BASE)

@@ -1,0 +1,155 @@
+# ECO round, repair
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(DBA_FLOW)/sdc_strict.tcl
+source [file join [file dirname [info script]] common.tcl]
+
+set input [eco_setting ECO_INPUT]
+set output [eco_setting ECO_REPAIRED]
+set repairs [eco_setting ECO_REPAIRS "setup hold electrical"]
+set setup_margin [eco_setting ECO_SETUP_MARGIN 0]
+set hold_margin [eco_setting ECO_HOLD_MARGIN 0]
+set slew_margin [eco_setting ECO_SLEW_MARGIN 0]
+set cap_margin [eco_setting ECO_CAP_MARGIN 0]
+set slvt_limit [eco_setting ECO_SLVT_LIMIT 35]
+set reports [eco_setting ECO_REPORTS [eco_setting REPORTS_DIR [file dirname $output]]]
+set_thread_count [eco_setting ECO_THREADS $::env(NUM_CORES)]
+foreach repair $repairs {
+  if {$repair ni {setup hold electrical}} {
+    error "ECO repair: unknown repair '$repair' in ECO_REPAIRS (setup, hold, electrical)"
+  }
+}
+file mkdir $reports
+puts "ECO repair: $input, repairs '$repairs', setup margin $setup_margin ps, hold margin $hold_margin ps"
+
+# Read the corners and the database
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $input
+set block [ord::get_db_block]
+eco_read_sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the routed wires
+eco_extract $reports/repair_start.spef
+eco_timing "before repair" $reports/repair_start
+
+# Record cells and connections before any change
+set cells_before [eco_cells $block]
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [eco_net_pins $net]
+  }
+}
+
+# Free the hold cells, which the platform bars with every other *xp* cell
+set_dont_use $::env(DONT_USE_CELLS)
+if {"hold" in $repairs} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+}
+
+# Open incremental global routing on the routed database
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(DBA_FLOW)/route_pre.tcl
+global_route -start_incremental
+
+# Repair slew and capacitance
+# A long net is left to the slew and capacitance limits, so the wire length bound lies beyond the die.
+if {"electrical" in $repairs} {
+  puts "ECO repair: slew and capacitance, margins $slew_margin % and $cap_margin %"
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length 1000 -verbose
+}
+
+# Repair setup
+# Pin swaps and gate clones would change the logic's structure, which the ECO keeps.
+if {"setup" in $repairs} {
+  puts "ECO repair: setup with $setup_margin ps of margin"
+  repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,buffer,split,sizedown" \
+    -skip_pin_swap -skip_gate_cloning -repair_tns 100 -verbose
+}
+
+# Repair hold
+if {"hold" in $repairs} {
+  puts "ECO repair: hold with $hold_margin ps of margin"
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+    -verbose
+}
+
+# Check the SLVT share before spending time on routing
+set share [eco_slvt_share $block]
+puts [format "ECO repair: SLVT %.2f %% of cells (at most %s %%)" $share $slvt_limit]
+if {$share > $slvt_limit} {
+  error [format "ECO repair: SLVT share %.2f %% exceeds %s %%" $share $slvt_limit]
+}
+
+# Legalize new and resized cells only
+# Every other cell is locked, so that detailed placement moves nothing that the repair left alone.
+# A Vt swap keeps the footprint and stays where it is.
+set movable 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[eco_physical [$inst getMaster]]} {
+    continue
+  }
+  if {![dict exists $cells_before $name]
+      || ![eco_same_footprint [lindex [dict get $cells_before $name] 0] [[$inst getMaster] getName]]} {
+    incr movable
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO repair: legalizing $movable new or resized cells, [llength $locked] cells locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of nets whose pins changed or moved
+set cells_after [eco_cells $block]
+set moved_cells [dict create]
+dict for {name place} $cells_after {
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master_before x_before y_before orient_before
+    lassign $place master x y orient
+    if {$x != $x_before || $y != $y_before || $orient ne $orient_before \
+        || ![eco_same_footprint $master_before $master]} {
+      dict set moved_cells $name 1
+    }
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [eco_net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved_cells [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "ECO repair: [dict size $moved_cells] existing cells moved or changed footprint, $rerouted nets to route again"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# Write the repaired database for detailed routing
+eco_timing "after repair, changed nets estimated" $reports/repair_end
+write_db $output
+puts "ECO repair: wrote $output"
