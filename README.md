@@ -62,9 +62,10 @@ Open items stand in `signoff/pending`, and the sign-off run read the list as it 
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings and the project's Tcl hooks |
 | `scripts/` | the place check, target check, scan and reset simulations, their cases runners, the sign-off driver and the layout pictures |
+| `eco/` | ECO rounds at 1.25 ns on the base's routed database and their make rules |
 | `tests/` | bad inputs that the project's own checks must reject |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | implementation plan, interface specification, design review |
+| `doc/` | implementation plan, interface specification, design review, integration notes |
 | `runs/` | run records and pictures |
 
 ## Tools
