@@ -1,5 +1,7 @@
 # ECO round procedures
 
+set ::eco_dir [file dirname [file normalize [info script]]]
+
 proc eco_setting {name {default "\0"}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -73,19 +75,19 @@ proc eco_read_sdc {} {
   set_propagated_clock [all_clocks]
 }
 
-# Extract the routed wires with the platform's rules and annotate every corner
-proc eco_extract {spef} {
-  if {![info exists ::eco_process_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_process_corner 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Read the parasitics of the routed wires at every corner
+# Extraction reorders every wire of the database it runs on. A session that goes on to write its database
+# extracts in a session of its own (extract.tcl), since the router counted a million violations on wires
+# written back after extraction.
+proc eco_read_parasitics {database spef} {
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec env ECO_SPEF_DB=$database ECO_SPEF=$spef $openroad -exit -no_splash -threads [thread_count] \
+    [file join $::eco_dir extract.tcl] >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
   file delete $spef
-  puts "ECO: parasitics extracted and read at corners $::env(CORNERS)"
+  puts "ECO: parasitics of $database read at corners $::env(CORNERS)"
 }
 
 proc eco_timing {label prefix} {

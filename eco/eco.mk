@@ -21,7 +21,7 @@ ECO_BASE_STAMP ?= $(STAMPS)/final-$(FINAL_HASH)
 
 ECO_DESIGN := $(WORK)/results/asap7/dba_engine
 ECO_STAMPS := $(WORK)/stamps/eco
-ECO_FILES := eco/eco.mk eco/common.tcl eco/repair.tcl eco/route.tcl eco/touched.tcl flow/sdc_strict.tcl \
+ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.tcl eco/touched.tcl flow/sdc_strict.tcl \
   flow/route_pre.tcl constraints/func.sdc constraints/common.sdc
 
 # Round hashes chain the base's final hash, so a new base reruns every round

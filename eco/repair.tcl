@@ -30,7 +30,7 @@ eco_read_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract the routed wires
-eco_extract $reports/repair_start.spef
+eco_read_parasitics $input $reports/repair_start.spef
 eco_timing "before repair" $reports/repair_start
 
 # Record cells and connections before any change

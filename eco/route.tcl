@@ -18,11 +18,24 @@ read_db $input
 set block [ord::get_db_block]
 
 # Fill the rows again and connect the supplies
-# The router is given the filled rows: on this design, a routing pass over the rows that the repair had
-# emptied counted a million violations after its first quarter, against 728 with the fill in place.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Drop the access points that a resized cell kept from its old master
+# swapMaster leaves each pin's preferred access point on the old master's pin, which the router would read
+# as the new one's.
+set stale 0
+foreach iterm [$block getITerms] {
+  foreach point [$iterm getPrefAccessPoints] {
+    if {[[[$point getMPin] getMTerm] getMaster] ne [[$iterm getInst] getMaster]} {
+      $iterm clearPrefAccessPoints
+      incr stale
+      break
+    }
+  }
+}
+puts "ECO route: stale access points cleared on $stale pins"
 
 # Check that every net without wires has guides from global routing
 set open 0
@@ -56,7 +69,7 @@ puts "ECO route: wrote $output"
 
 # Time the routed round
 source $::env(PLATFORM_DIR)/setRC.tcl
-eco_extract $reports/routed.spef
+eco_read_parasitics $output $reports/routed.spef
 eco_timing "routed" $reports/routed
 
 # Fail on a routing far worse than the flow's own, which leaves about ten violations
