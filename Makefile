@@ -6,6 +6,11 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
+# The post-route repair routes every signal net again; its runs were timed at 11 threads, and a
+# detailed routing peaks at about 28 GB, so one runs at a time (the routing lock).
+REPAIR_CORES ?= 11
+REPAIR_HOLD_MARGIN ?= 10
+DRT_LOCK ?= $(WORK)/drt.lock
 FLOW_VARIANT ?= base
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -40,13 +45,14 @@ PLACE_HASH := $(call chain_hash,$(GPL_HASH),flow/resize_pre.tcl flow/fence_relea
 CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_probe.tcl \
   flow/clock_leaves.tcl flow/scan_reorder.tcl)
 ROUTE_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
-FINAL_HASH := $(call chain_hash,$(ROUTE_HASH),flow/final.mk flow/final_pre.tcl)
+REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl)
+FINAL_HASH := $(call chain_hash,$(REPAIR_HASH),flow/final.mk flow/final_pre.tcl)
 
 # A stamp is stale when its database is gone
 stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
 
 .PHONY: all synth floorplan gpl place hold-buffers route-repair place-check check-cases flow-checks early bench ci \
-  cts route final gds target-check xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
+  cts route final gds target-check signoff-base xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
 
 all: place
 
@@ -122,8 +128,22 @@ $(STAMPS)/route-$(ROUTE_HASH): $(call stale,5_route.odb) | $(STAMPS)/cts-$(CTS_H
 	$(ORFS) do-route
 	mkdir -p $(STAMPS) && touch $@
 
+# Post-route repair: the last slew, clock slew and hold misses on extracted parasitics, then every
+# signal net routed again from its guides, and fill (flow/route_repair.tcl)
+route-repair: $(STAMPS)/repair-$(REPAIR_HASH)
+$(STAMPS)/repair-$(REPAIR_HASH): $(call stale,5_4_route_repair.odb) | $(STAMPS)/route-$(ROUTE_HASH)
+	@echo "== post-route repair ($(REPAIR_HASH))"
+	rm -f $(STAMPS)/repair-* $(RESULTS)/5_4_*
+	mkdir -p $(dir $(DRT_LOCK))
+	DBA_REPAIR_INPUT=5_2_route.odb DBA_REPAIR_OUTPUT=$(RESULTS)/5_4_route_repair.odb \
+	  DBA_REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) flock $(DRT_LOCK) \
+	  $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $(RESULTS)/5_4_route_repair.odb $(RESULTS)/5_route.odb
+	mkdir -p $(STAMPS) && touch $@
+
 final: $(STAMPS)/final-$(FINAL_HASH)
-$(STAMPS)/final-$(FINAL_HASH): $(call stale,6_final.gds) | $(STAMPS)/route-$(ROUTE_HASH)
+$(STAMPS)/final-$(FINAL_HASH): $(call stale,6_final.gds) | $(STAMPS)/repair-$(REPAIR_HASH)
 	@echo "== fill, final report and GDS ($(FINAL_HASH))"
 	rm -f $(STAMPS)/final-* $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
@@ -151,19 +171,18 @@ target-check:
 	FLOW_HOME=$(FLOW_HOME) DBA_DB=$(TARGET_DB) $(OPENROAD) -exit -no_splash scripts/target_check.tcl \
 	  | tee $(REPORTS)/target_check.txt
 
-# Rebuild to GDS, then run sign-off and the project's own checks on the result
-signoff: final
+# Rebuild both revisions to GDS, then run sign-off and the project's own checks on each. The ECO
+# revision's checks read its period and the base's chain report, whose chains the ECO keeps.
+signoff: final eco
+	scripts/signoff_all.sh $(RESULTS)/6_final.odb
+	CORE_PERIOD_PS=$(ECO_PERIOD_PS) DBA_SCAN_REPORT=$(REPORTS)/scan_chains.txt scripts/signoff_all.sh \
+	  $(ECO_DESIGN)/eco/6_final.odb signoff/dba_engine_eco.toml build/signoff/eco build/signoff/own-eco
+
+signoff-base: final
 	scripts/signoff_all.sh $(RESULTS)/6_final.odb
 
 clean-flow:
 	rm -rf $(WORK)
-
-# Post-route repair trial on the routed database, written to 5_2_2_route_repair.odb. Its detailed
-# routing of the changed nets does not converge yet (run signoff-shared-bay), so the route stage does
-# not use it.
-route-repair: route
-	DBA_REPAIR_INPUT=5_2_route.odb DBA_REPAIR_OUTPUT=$(RESULTS)/5_2_2_route_repair.odb \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_2_route_repair
 
 # Hold buffers by endpoint class in a database after the tree: HOLD_DB=... picks another one
 HOLD_DB ?= $(RESULTS)/6_final.odb

@@ -3,7 +3,9 @@
 # Rounds and margins
 ECO_PERIOD_PS ?= 1250
 ECO_SETUP_MARGIN ?= 50
-ECO_HOLD_MARGIN ?= 20
+# Hold is the base's at 1.25 ns, since no hold budget follows the period. The base's repair leaves its
+# endpoints just above its own 10 ps margin, so a wider margin here would buffer most of them again.
+ECO_HOLD_MARGIN ?= 8
 ECO_CAP_MARGIN ?= 10
 
 # Slew repair sees its nets through global-route estimates, which read lower than the extracted wires.
@@ -11,7 +13,7 @@ ECO_CAP_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 20
 ECO_SLVT_LIMIT ?= 35
 ECO_TOUCH_LIMIT ?= 5
-ECO_THREADS ?= $(NUM_CORES)
+ECO_THREADS ?= 11
 ECO_LOCK ?= $(WORK)/drt.lock
 ECO_SIGNOFF_ARGS ?=
 
@@ -24,12 +26,10 @@ ECO_STAMPS := $(WORK)/stamps/eco
 ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.tcl eco/touched.tcl flow/sdc_strict.tcl \
   flow/route_pre.tcl constraints/func.sdc constraints/common.sdc
 
-# Round hashes chain the base's final hash, so a new base reruns every round
-ECO_SETUP_HASH := $(call chain_hash,$(FINAL_HASH) setup $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_SLVT_LIMIT) \
-  $(ECO_TOUCH_LIMIT) $(abspath $(ECO_BASE)),$(ECO_FILES))
-ECO_HOLD_HASH := $(call chain_hash,$(ECO_SETUP_HASH) hold $(ECO_HOLD_MARGIN),$(ECO_FILES))
-ECO_ELECTRICAL_HASH := $(call chain_hash,$(ECO_HOLD_HASH) electrical $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN),$(ECO_FILES))
-ECO_FINAL_HASH := $(call chain_hash,$(ECO_ELECTRICAL_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
+# Round hash: it chains the base's final hash, so a new base reruns the round
+ECO_TIMING_HASH := $(call chain_hash,$(FINAL_HASH) timing $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+  $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLVT_LIMIT) $(ECO_TOUCH_LIMIT) $(abspath $(ECO_BASE)),$(ECO_FILES))
+ECO_FINAL_HASH := $(call chain_hash,$(ECO_TIMING_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
 
 eco_stale = $(if $(wildcard $(ECO_DESIGN)/$(1)),,force)
 
@@ -42,7 +42,7 @@ eco_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
 define eco_round
 rm -f $(ECO_STAMPS)/$(1)-*
 rm -rf $(ECO_DESIGN)/eco_$(1)
-mkdir -p $(ECO_DESIGN)/eco_$(1)
+mkdir -p $(ECO_DESIGN)/eco_$(1) $(dir $(ECO_LOCK))
 ECO_INPUT=$(abspath $(2)) ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb ECO_REPAIRS='$(3)' \
   ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLVT_LIMIT=$(ECO_SLVT_LIMIT) \
@@ -56,48 +56,34 @@ ECO_START=$(abspath $(2)) ECO_BASE=$(abspath $(ECO_BASE)) ECO_OUTPUT=$(ECO_DESIG
 mkdir -p $(ECO_STAMPS) && touch $@
 endef
 
-.PHONY: eco eco-setup eco-hold eco-electrical eco-equiv eco-equiv-setup eco-equiv-hold eco-equiv-electrical \
-  eco-signoff eco-cases
+.PHONY: eco eco-timing eco-equiv eco-signoff eco-cases
 
-eco-setup: $(ECO_STAMPS)/setup-$(ECO_SETUP_HASH)
-$(ECO_STAMPS)/setup-$(ECO_SETUP_HASH): $(call eco_stale,eco_setup/6_final.odb) | $(ECO_BASE_STAMP)
-	@echo "== ECO round: setup at $(ECO_PERIOD_PS) ps ($(ECO_SETUP_HASH))"
-	$(call eco_round,setup,$(ECO_BASE),setup)
-
-eco-hold: $(ECO_STAMPS)/hold-$(ECO_HOLD_HASH)
-$(ECO_STAMPS)/hold-$(ECO_HOLD_HASH): $(call eco_stale,eco_hold/6_final.odb) | $(ECO_STAMPS)/setup-$(ECO_SETUP_HASH)
-	@echo "== ECO round: hold ($(ECO_HOLD_HASH))"
-	$(call eco_round,hold,$(ECO_DESIGN)/eco_setup/6_final.odb,hold)
-
-# Slew and capacitance, then hold misses that the new buffers may have made
-eco-electrical: $(ECO_STAMPS)/electrical-$(ECO_ELECTRICAL_HASH)
-$(ECO_STAMPS)/electrical-$(ECO_ELECTRICAL_HASH): $(call eco_stale,eco_electrical/6_final.odb) \
-    | $(ECO_STAMPS)/hold-$(ECO_HOLD_HASH)
-	@echo "== ECO round: slew and capacitance ($(ECO_ELECTRICAL_HASH))"
-	$(call eco_round,electrical,$(ECO_DESIGN)/eco_hold/6_final.odb,electrical hold)
+# One round repairs slew and capacitance, then setup at the ECO's period, then hold. Each round routes
+# every signal net again from its guides (about 85 minutes at 11 threads), so the repairs share a
+# round; a further round would start from eco_timing/6_final.odb in the same way.
+eco-timing: $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH)
+$(ECO_STAMPS)/timing-$(ECO_TIMING_HASH): $(call eco_stale,eco_timing/6_final.odb) | $(ECO_BASE_STAMP)
+	@echo "== ECO round: slew, capacitance, setup at $(ECO_PERIOD_PS) ps and hold ($(ECO_TIMING_HASH))"
+	$(call eco_round,timing,$(ECO_BASE),electrical setup hold)
 
 # Final report and GDS of the last round, as the flow writes them
 # The flow's final step starts from 6_1_fill, and 6_final.sdc is a copy of its constraints.
 eco: $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
-$(ECO_STAMPS)/final-$(ECO_FINAL_HASH): $(call eco_stale,eco/6_final.gds) | $(ECO_STAMPS)/electrical-$(ECO_ELECTRICAL_HASH)
+$(ECO_STAMPS)/final-$(ECO_FINAL_HASH): $(call eco_stale,eco/6_final.gds) | $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH)
 	@echo "== ECO final report and GDS ($(ECO_FINAL_HASH))"
 	rm -f $(ECO_STAMPS)/final-*
 	rm -rf $(ECO_DESIGN)/eco
 	mkdir -p $(ECO_DESIGN)/eco
-	cp $(ECO_DESIGN)/eco_electrical/6_final.odb $(ECO_DESIGN)/eco/6_1_fill.odb
-	cp $(ECO_DESIGN)/eco_electrical/6_final.sdc $(ECO_DESIGN)/eco/6_1_fill.sdc
+	cp $(ECO_DESIGN)/eco_timing/6_final.odb $(ECO_DESIGN)/eco/6_1_fill.odb
+	cp $(ECO_DESIGN)/eco_timing/6_final.sdc $(ECO_DESIGN)/eco/6_1_fill.sdc
 	cp $(ECO_DESIGN)/eco/6_1_fill.sdc $(ECO_DESIGN)/eco/6_final.sdc
 	$(call eco_orfs,eco) do-6_report do-gds
 	mkdir -p $(ECO_STAMPS) && touch $@
 
-# Each round's netlist against the frozen RTL, each run in its own folder
-eco-equiv: eco-equiv-setup eco-equiv-hold eco-equiv-electrical
-eco-equiv-setup: $(ECO_STAMPS)/setup-$(ECO_SETUP_HASH)
-eco-equiv-hold: $(ECO_STAMPS)/hold-$(ECO_HOLD_HASH)
-eco-equiv-electrical: $(ECO_STAMPS)/electrical-$(ECO_ELECTRICAL_HASH)
-eco-equiv-setup eco-equiv-hold eco-equiv-electrical:
-	$(SIGNOFF) run signoff/dba_engine_eco.toml -D variant=eco_$(@:eco-equiv-%=%) $(ECO_SIGNOFF_ARGS) \
-	  -j $(ECO_THREADS) --only equiv,rtl --out build/signoff/eco_$(@:eco-equiv-%=%)-equiv
+# The round's netlist against the frozen RTL, in its own folder
+eco-equiv: $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH)
+	$(SIGNOFF) run signoff/dba_engine_eco.toml -D variant=eco_timing $(ECO_SIGNOFF_ARGS) \
+	  -j $(ECO_THREADS) --only equiv,rtl --out build/signoff/eco_timing-equiv
 
 eco-signoff: eco
 	$(SIGNOFF) run signoff/dba_engine_eco.toml $(ECO_SIGNOFF_ARGS) -j $(ECO_THREADS) --out build/signoff/eco

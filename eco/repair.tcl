@@ -108,7 +108,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Destroy the wires of nets whose pins changed or moved
+# Count the nets whose pins changed or moved
 set cells_after [eco_cells $block]
 set moved_cells [dict create]
 dict for {name place} $cells_after {
@@ -122,6 +122,7 @@ dict for {name place} $cells_after {
   }
 }
 set rerouted 0
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -136,17 +137,28 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+  incr rerouted $changed
+}
+puts "ECO repair: [dict size $moved_cells] existing cells moved or changed footprint, $rerouted nets changed"
+
+# Take the wires off every signal net, so that the router routes them all from their guides. Asked to
+# route only the changed nets beside the others' wires in a fresh session, it counted about a million
+# violations in its first pass and did not converge (trials on the base's routed database). From
+# guides alone it routes as the flow's own detailed routing does, and the unchanged nets keep the
+# flow's guides.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "ECO repair: [dict size $moved_cells] existing cells moved or changed footprint, $rerouted nets to route again"
+puts "ECO repair: wires taken off $destroyed nets"
 
-# Route the changed nets globally
+# Route the changed nets globally; the others keep their guides
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # Write the repaired database for detailed routing

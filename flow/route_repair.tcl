@@ -1,8 +1,8 @@
 # Post-route repair
 
 # Repairs the last slew, clock slew and hold misses of the routed database on extracted parasitics,
-# then routes only the nets that changed. Every cell that was placed before stays LOCKED, so only
-# new and resized cells move.
+# then routes every signal net again from its global-route guides. Every cell that was placed before
+# stays LOCKED, so only new and resized cells move.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(DBA_REPAIR_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -64,46 +64,90 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Upsize the drivers of clock nets whose sinks see more than 85 ps of slew at the slow corner. The
-# worst clock pin of the routed tree had 84.6 ps at the typical corner, where sign-off allows 60 ps,
-# and about 140 ps at the slow corner.
+# Register clock pins over 85 ps of slew at the slow corner. Sign-off allows 60 ps at the typical
+# corner, where the routed tree's worst register pin had 84.6 ps and about 140 ps at the slow corner,
+# so 85 ps at the slow corner stands for about 51 ps at the typical one. A register file's clock pin
+# reads lower at the slow corner than at the typical one against the 60 ps (gen_lane[0].u_lane.u_ctx_even.u_mem/rclk,
+# 62.3 ps at the typical corner in run signoff-shared-bay, under 85 ps at the slow one), so macro
+# pins are held to 50 ps at the slow corner.
+proc slow_clock_pins {limit macro_limit} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      error "Route repair: no cell pin for clock pin [get_full_name $pin]"
+    }
+    if {$slew > ([[[$iterm getInst] getMaster] isBlock] ? $macro_limit : $limit)} {
+      if {[$iterm getNet] eq "NULL"} {
+        error "Route repair: no net for clock pin [get_full_name $pin]"
+      }
+      set net [$iterm getNet]
+      dict set nets $net [expr {max($slew, [expr {[dict exists $nets $net] ? [dict get $nets $net] : 0.0}])}]
+    }
+  }
+  return $nets
+}
+
+# Each clock net with such pins gets its driver one size larger and, where the driver stands more
+# than 10 um from the middle of its sink pins, moved there. The nets of the routed tree that broke the
+# limit were wire-bound: clknet_leaf_89_core_clk_regs (9 of the 10 register pins over 60 ps at the
+# typical corner) has its BUFx8 at one end of 19 sinks spread over 86 um, and upsizing the drivers
+# alone left the slew within 6 % of where it was (this stage's first trial).
 set larger {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set dbu [$block getDbUnitsPerMicron]
+set slow [slow_clock_pins 85.0 50.0]
+puts "Route repair: [dict size $slow] clock nets with register pins over 85 ps (macros 50 ps) at the slow corner"
 set upsized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set worst 0.0
+set moved 0
+dict for {net worst} $slow {
   set driver NULL
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
       continue
     }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {[llength $pin]} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "Route repair: no pin shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
+    lappend xs $x
+    lappend ys $y
   }
-  if {$worst <= 85.0 || $driver eq "NULL"} {
+  if {$driver eq "NULL"} {
+    puts [format "Route repair: clock net %s, %.1f ps, no driving cell" [$net getName] $worst]
     continue
   }
   set master [[$driver getMaster] getName]
-  if {![dict exists $larger $master]} {
-    puts [format "Route repair: clock net %s, %.1f ps, driver %s not upsized" [$net getName] $worst $master]
-    continue
-  }
-  replace_cell [$driver getName] [dict get $larger $master]
   $driver setPlacementStatus PLACED
-  incr upsized
-  puts [format "Route repair: clock net %s, %.1f ps, %s to %s" [$net getName] $worst $master [dict get $larger $master]]
+  set action {}
+  if {[dict exists $larger $master]} {
+    replace_cell [$driver getName] [dict get $larger $master]
+    lappend action "$master to [dict get $larger $master]"
+    incr upsized
+  }
+  set box [$driver getBBox]
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2}]
+  if {hypot($dx, $dy) > 10 * $dbu} {
+    lassign [$driver getLocation] x y
+    $driver setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    lappend action [format "moved %.1f um" [expr {hypot($dx, $dy) / $dbu}]]
+    incr moved
+  }
+  puts [format "Route repair: clock net %s, %.1f ps, driver %s %s: %s" [$net getName] $worst [$driver getName] \
+    $master [expr {[llength $action] ? [join $action ", "] : "left"}]]
 }
-puts "Route repair: $upsized clock drivers upsized"
+puts "Route repair: $upsized clock drivers upsized, $moved moved"
 
 # Repair slew and capacitance, then hold at both corners
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin $::env(DBA_REPAIR_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 20 -verbose
 
 # Legalize the new and resized cells, then unlock the rest
@@ -133,32 +177,76 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
+
+# Drop the access points that a resized cell kept from its old master. swapMaster leaves each pin's
+# preferred access point on the old master's pin, which the router would read as the new one's.
+set stale 0
+foreach iterm [$block getITerms] {
+  foreach point [$iterm getPrefAccessPoints] {
+    if {[[[$point getMPin] getMTerm] getMaster] ne [[$iterm getInst] getMaster]} {
+      $iterm clearPrefAccessPoints
+      incr stale
+      break
+    }
+  }
+}
+puts "Route repair: stale access points cleared on $stale pins"
+
+# Take the wires off every signal net and route them all again from their guides. The router, asked
+# to route only the changed nets beside the wires of the others in a fresh session, reported about
+# two million violations in its first pass and did not converge (this stage's first trial, and the
+# ECO rounds' trials). From guides alone it routes as in the flow's own detailed routing, and the
+# guides of the unchanged nets are the flow's.
 set rerouted 0
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   if {[dict exists $changed [$net getName]]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr rerouted
-  } else {
-    $net clearGuides
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "Route repair: $added cells added, $rerouted nets to route again"
+puts "Route repair: $added cells added, $rerouted nets changed, wires taken off $destroyed nets"
 
-# Route the changed nets
-detailed_route -output_drc $reports/5_2_route_repair_drc.rpt -verbose 1
+# Route every signal net from its guides
+set start [clock seconds]
+detailed_route -output_drc $reports/5_4_route_repair_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
-puts "Route repair: $violations violations after detailed routing"
+puts [format "Route repair: detailed routing took %.1f min and left %d violations" \
+  [expr {([clock seconds] - $start) / 60.0}] $violations]
 if {$violations > 0} {
   error "Route repair: $violations routing violations left"
 }
 
-# Write the repaired database
+# Fill the rows as the flow's fill step does, and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the repaired database before extraction, which reorders the wires of the database it runs on
 write_db $output
 puts "Route repair: wrote $output"
+
+# Time the routed result on its extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/route_repair_after.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+puts "Route repair: routed result"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+set slow [slow_clock_pins 85.0 50.0]
+puts "Route repair: routed result, [dict size $slow] clock nets with register pins over 85 ps (macros 50 ps) at the slow corner"
+dict for {net worst} $slow {
+  puts [format "Route repair: routed result, clock net %s, %.1f ps" [$net getName] $worst]
+}

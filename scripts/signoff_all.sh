@@ -2,8 +2,11 @@
 # Sign-off run and the project's own checks
 set -u -o pipefail
 cd "$(dirname "$0")/.."
+# Arguments: database, sign-off configuration, sign-off folder, folder of the own checks' logs
 database=${1:-build/flow/results/asap7/dba_engine/base/6_final.odb}
-logs=build/signoff/own
+config=${2:-signoff/dba_engine.toml}
+out=${3:-build/signoff/full}
+logs=${4:-build/signoff/own}
 mkdir -p "$logs"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 variant=$(basename "$(dirname "$database")")
@@ -28,7 +31,7 @@ own_check() {
 
 # Run sign-off in full
 echo "== signoff"
-signoff run signoff/dba_engine.toml -D variant="$variant" ${SIGNOFF_ARGS:-} --out build/signoff/full 2>&1 | tee "$logs/signoff.log"
+signoff run "$config" -D variant="$variant" ${SIGNOFF_ARGS:-} --out "$out" 2>&1 | tee "$logs/signoff.log"
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$logs/signoff.log" | tail -n 1)
 case $verdict in
   "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
@@ -36,7 +39,8 @@ case $verdict in
 esac
 results+=("signoff ${verdict:-no verdict}")
 
-# Run the project's own checks on the same database
+# Run the project's own checks on the same database. CORE_PERIOD_PS gives the target check the
+# revision's period, and DBA_SCAN_REPORT the chain report that the scan simulation compares with.
 own_check place-check env DBA_DB="$database" DBA_SETTINGS=flow/config.mk openroad -exit -no_splash scripts/place_check.tcl
 own_check target-check env DBA_DB="$database" openroad -exit -no_splash scripts/target_check.tcl
 own_check scan-sim scripts/scan_sim.sh "$database"
