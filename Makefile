@@ -46,12 +46,13 @@ CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/ct
   flow/clock_leaves.tcl flow/scan_reorder.tcl)
 ROUTE_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
 REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl)
-FINAL_HASH := $(call chain_hash,$(REPAIR_HASH),flow/final.mk flow/final_pre.tcl)
+SWAP_HASH := $(call chain_hash,$(REPAIR_HASH),flow/slew_swap.tcl eco/extract.tcl eco/common.tcl)
+FINAL_HASH := $(call chain_hash,$(SWAP_HASH),flow/final.mk flow/final_pre.tcl)
 
 # A stamp is stale when its database is gone
 stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
 
-.PHONY: all synth floorplan gpl place hold-buffers route-repair place-check check-cases flow-checks early bench ci \
+.PHONY: all synth floorplan gpl place hold-buffers route-repair slew-swap place-check check-cases flow-checks early bench ci \
   cts route final gds target-check signoff-base xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
 
 all: place
@@ -139,11 +140,21 @@ $(STAMPS)/repair-$(REPAIR_HASH): $(call stale,5_4_route_repair.odb) | $(STAMPS)/
 	  DBA_REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) flock $(DRT_LOCK) \
 	  $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_repair
-	cp $(RESULTS)/5_4_route_repair.odb $(RESULTS)/5_route.odb
+	mkdir -p $(STAMPS) && touch $@
+
+# Slew swap on the repaired database: the LVT drivers of nets still near a slew limit on the extracted
+# wires become their SLVT twins, which keep footprint, pins and wires (flow/slew_swap.tcl)
+slew-swap: $(STAMPS)/swap-$(SWAP_HASH)
+$(STAMPS)/swap-$(SWAP_HASH): $(call stale,5_5_slew_swap.odb) | $(STAMPS)/repair-$(REPAIR_HASH)
+	@echo "== slew swap ($(SWAP_HASH))"
+	rm -f $(STAMPS)/swap-* $(RESULTS)/5_5_*
+	DBA_SWAP_INPUT=5_4_route_repair.odb DBA_SWAP_OUTPUT=$(RESULTS)/5_5_slew_swap.odb \
+	  $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
+	cp $(RESULTS)/5_5_slew_swap.odb $(RESULTS)/5_route.odb
 	mkdir -p $(STAMPS) && touch $@
 
 final: $(STAMPS)/final-$(FINAL_HASH)
-$(STAMPS)/final-$(FINAL_HASH): $(call stale,6_final.gds) | $(STAMPS)/repair-$(REPAIR_HASH)
+$(STAMPS)/final-$(FINAL_HASH): $(call stale,6_final.gds) | $(STAMPS)/swap-$(SWAP_HASH)
 	@echo "== fill, final report and GDS ($(FINAL_HASH))"
 	rm -f $(STAMPS)/final-* $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds

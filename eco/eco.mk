@@ -17,17 +17,20 @@ ECO_THREADS ?= 11
 ECO_LOCK ?= $(WORK)/drt.lock
 ECO_SIGNOFF_ARGS ?=
 
-# The base's routed database, and the stamp that the rounds wait for (empty for a database made elsewhere)
-ECO_BASE ?= $(RESULTS)/6_final.odb
-ECO_BASE_STAMP ?= $(STAMPS)/final-$(FINAL_HASH)
+# The base's routed database after its post-route repair and fill, and the stamp that the round waits
+# for (empty for a database made elsewhere). The base's final stage writes the same cells and wires to
+# 6_final.odb, which the ECO sign-off's frozen checks read as the start; starting here lets the round
+# run beside the base's final report and sign-off.
+ECO_BASE ?= $(RESULTS)/5_4_route_repair.odb
+ECO_BASE_STAMP ?= $(STAMPS)/repair-$(REPAIR_HASH)
 
 ECO_DESIGN := $(WORK)/results/asap7/dba_engine
 ECO_STAMPS := $(WORK)/stamps/eco
 ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.tcl eco/touched.tcl flow/sdc_strict.tcl \
   flow/route_pre.tcl constraints/func.sdc constraints/common.sdc
 
-# Round hash: it chains the base's final hash, so a new base reruns the round
-ECO_TIMING_HASH := $(call chain_hash,$(FINAL_HASH) timing $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+# Round hash: it chains the base's repair hash, so a new base reruns the round
+ECO_TIMING_HASH := $(call chain_hash,$(REPAIR_HASH) timing $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
   $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLVT_LIMIT) $(ECO_TOUCH_LIMIT) $(abspath $(ECO_BASE)),$(ECO_FILES))
 ECO_FINAL_HASH := $(call chain_hash,$(ECO_TIMING_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
 
