@@ -3,7 +3,7 @@ DBA engine integration notes
 
 ``dba_engine`` is the dynamic bandwidth allocation engine of an XGS-PON OLT. It serves four PON ports and 1,024 T-CONTs. It takes CTI hints from the fronthaul MAC on its east edge and DBRu reports from the burst receivers on its north edge, and it sends allocation structures to the four framers from its south edge. Software reaches its tables and registers over AHB-Lite on the west edge. The block is one flat level in ASAP7 with two reconciliation lanes, 12 memory macros and 15,193 scan flops. It comes in two revisions built from the same RTL (commit 1ff6269) on the same floorplan: the base revision runs ``core_clk`` at 1.30 ns and the ECO revision at 1.25 ns.
 
-The behaviour at the ports and registers is defined in the interface specification (DBA engine interface) and is not repeated here. Figures of the release layouts come from the sign-off runs routed-shared-bay and signoff-shared-bay (base) and none yet, since the ECO revision has not been built (ECO).
+The behaviour at the ports and registers is defined in the interface specification (DBA engine interface) and is not repeated here. Figures of the base revision come from run routed-repair and its sign-off run signoff-repair. The ECO revision is routed by run eco-timing and is not signed off yet.
 
 Outline and pins
 ----------------
@@ -114,14 +114,14 @@ The two clocks are asynchronous to each other, and you should treat them as unre
      - Base
      - ECO
    * - Mean ``core_clk`` insertion delay at the registers, slow and fast corners (target check)
-     - 320.2 ps (slow), 186.2 ps (fast)
-     - not built
+     - 320.3 ps (slow), 186.3 ps (fast); skew 116.1 and 66.8 ps
+     - not signed off yet
    * - Farthest port register from the mean of ``core_clk``, at SS, TT and FF
-     - 42.7, 31.8 and 25.1 ps, none over
-     - not built
+     - 47.7, 35.9 and 28.8 ps, none over
+     - not signed off yet
    * - Clock-pin slew at TT, worst and pins over 60 ps
-     - 84.6 ps, 9 of 15,197 pins over (open)
-     - not built
+     - 54.4 ps, none over
+     - not signed off yet
 
 Resets
 ^^^^^^
@@ -239,7 +239,7 @@ Each flop passes its inverted output (QN) to the next scan input, so the data is
 
 The lengths follow from the stitch, which cuts the flops into 32 bands of equal count and gives each chain two of them. The stitch writes the length, end flops and lockup latches of each chain to ``build/flow/reports/asap7/dba_engine/base/scan_chains.txt``. The ECO rounds keep the flops and their order in each chain.
 
-Each chain holds its ``ahb_hclk`` flops first and its ``core_clk`` flops after them, so it changes domain at most once, from ``ahb_hclk`` to ``core_clk``. Where it does, a DLLx1 latch (``scan_lockup_<i>``) on the clock of the last ``ahb_hclk`` flop drives the first ``core_clk`` flop. The latch is open while its clock is low, so with both clocks rising together it adds no shift cycle, and a chain shifts in as many cycles as it has flops. Which chains cross depends on the placement. The release layout has 4, on chains 7 to 10 (run routed-shared-bay).
+Each chain holds its ``ahb_hclk`` flops first and its ``core_clk`` flops after them, so it changes domain at most once, from ``ahb_hclk`` to ``core_clk``. Where it does, a DLLx1 latch (``scan_lockup_<i>``) on the clock of the last ``ahb_hclk`` flop drives the first ``core_clk`` flop. The latch is open while its clock is low, so with both clocks rising together it adds no shift cycle, and a chain shifts in as many cycles as it has flops. Which chains cross depends on the placement. The base layout has 4, on chains 7 to 10 (run routed-shared-bay, whose placement and chains run routed-repair keeps).
 
 Shift timing
 ^^^^^^^^^^^^
@@ -302,15 +302,15 @@ Sign-off computes the static IR drop and allows at most 3% on each rail. The ana
      - ECO
    * - IR drop on VDD
      - 2.14% (15.0 mV)
-     - not built
+     - not signed off yet
    * - IR drop on VSS
      - 2.19% (15.4 mV)
-     - not built
+     - not signed off yet
    * - Power in ``func`` at TT on the workload run, and the macros' part of it
-     - 98.38 mW, of which the macros 90.97 mW
-     - not built
+     - 98.40 mW, of which the macros 90.97 mW
+     - not signed off yet
 
-The macros' power comes from the kit's placeholder memory views and makes up most of the figure (90.99 of 98.04 mW in run signoff-routed-clock-layers), so replace it with the figures of the memories that you use.
+The macros' power comes from the kit's placeholder memory views and makes up most of the figure (90.97 of 98.40 mW in run signoff-repair), so replace it with the figures of the memories that you use.
 
 Memories
 --------
@@ -395,25 +395,25 @@ The ECO revision is the base revision's routed database after timing ECO rounds 
      - synthesis to GDS
      - the base layout with new, resized and moved standard cells, and the nets of their pins routed again
 
-The ECO makes three rounds, in this order:
+The ECO makes one round, whose repairs run in this order:
 
 .. list-table::
    :header-rows: 1
 
-   * - Round
-     - Repairs
+   * - Repair
+     - Means
      - Margin
-   * - Setup
+   * - Slew and capacitance
+     - buffering and sizing to the Liberty limits
+     - 20% on slew, 10% on capacitance
+   * - Setup at 1.25 ns
      - Vt swap, size up, buffering, load splitting, size down (no pin swap or gate cloning)
-     - 50 ps of setup slack at 1.25 ns
+     - 50 ps of setup slack at SS
    * - Hold
      - hold buffers, with the HB delay cells allowed
-     - 20 ps of hold slack
-   * - Electrical
-     - slew and capacitance to the Liberty limits, then hold again
-     - none on slew and capacitance
+     - 8 ps of hold slack at FF
 
-At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The ECO revision touches no instance yet, since the rounds have not produced a database.
+The hold margin is smaller than the setup margin because the base's post-route repair already leaves every endpoint just above its own 10 ps hold margin, and no hold budget follows the period. After the repairs, the round takes the wires off every signal net and routes them all again from their global-route guides, as the base's post-route repair does. At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's repaired database before the slew swap (``5_4_route_repair.odb``); the two drivers that the swap makes SLVT in the base are left to the round's own slew repair, which buffers and sizes those nets itself. On the base of run routed-repair the round found +43.6 ps of setup slack at 1.25 ns at SS before repair, and with its margins repaired 30 slew misses (17 buffers, 4 resized), 2 setup endpoints (1 size-up, 1 Vt swap) and 15 hold endpoints (15 buffers): 37 cells added or resized and 5 moved, about 0.06% of the instances. The touched count of the stage itself runs after its routing.
 
 Hand-off views
 --------------
@@ -442,7 +442,7 @@ Hand-off views
 
 The SDC views keep the board driver and load of the constraints, and their port delays name the reference register inside the block with ``-reference_pin``. Use them with the netlist and SPEF, where that pin exists.
 
-Each timing model is written with only the libraries of its corner loaded, because with several corners loaded each model took the slow corner's clock-to-output delays. The models are written from the functional constraints without ``set_driving_cell`` and ``set_load``, so their arcs start from ideal edges at the ports, and your drivers and loads apply at the top level. ``make view-check`` compares the abstract's pins and size with the routed database, and the SS and FF models with its flat timing, port group by port group. Each port must lie within 10 ps. It does not judge output hold, because the models give the clock-to-output arcs the late arrival only, nor the reset inputs, whose ``set_max_delay`` bounds the models cannot carry. The models' check arcs carry no derate. Time hold at the block's outputs and the reset bounds with the netlist, SPEF and SDC views.
+Each timing model is written with only the libraries of its corner loaded, because with several corners loaded each model took the slow corner's clock-to-output delays. The models are written from the functional constraints without ``set_driving_cell`` and ``set_load``, so their arcs start from ideal edges at the ports, and your drivers and loads apply at the top level. ``make view-check`` compares the abstract's pins and size with the routed database, and the SS and FF models with its flat timing, port group by port group. Each port must lie within 10 ps. It does not judge output hold, because the models give the clock-to-output arcs the late arrival only, nor the reset inputs, whose ``set_max_delay`` bounds the models cannot carry. The models' check arcs carry no derate. Time hold at the block's outputs and the reset bounds with the netlist, SPEF and SDC views. On the base views of run routed-repair, the view check passed 32 items, and 14 were not judged (its report lists them).
 
 Open items and known weaknesses
 -------------------------------
@@ -459,7 +459,7 @@ These weaknesses come with the design and the kit, and they stay at the release:
    * - No metal fill
      - The GDS has filler cells but no metal fill. Fill it at the chip level.
    * - Partial DRC
-     - In run signoff-routed-clock-layers the deck ran 258 rules on 68 of the 340 windows, and 17 rules that stock blocks also break were not judged. Run chip-level DRC over the block.
+     - In run signoff-repair the deck ran 258 rules on 68 of the 340 windows, and 20,346 markers in 17 rules that stock blocks also break were not judged. Run chip-level DRC over the block.
    * - No antenna rules
      - ASAP7 has no antenna rules, so no antenna check was made.
    * - One SPEF
@@ -471,31 +471,6 @@ These weaknesses come with the design and the kit, and they stay at the release:
    * - Pass time
      - With two lanes a pass takes 1,024 cycles, against 512 planned for four lanes. The locked limits now set 1,024 cycles for two lanes.
 
-The open items of the last recorded runs stand in ``signoff/pending``. Most of them were found on the layout of run routed-clock-layers, before the current floorplan and clock steps:
+The base revision is signed off (run signoff-repair, SIGNOFF PASS). Its one open item, in ``signoff/pending``, is the hold-buffer count: 6,522 hold buffers on 15,193 flops (42.9%), against the implementation plan's aim of under a third. Each hold buffer adds area and leakage but no functional risk. The items that earlier runs left open (router violations and the LVS short beside the supply via stacks, port skew, clock-pin slew, data-pin slew and capacitance, hold at FF, and macros facing away from their logic) are closed in run signoff-repair; the run records give their history.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Last recorded state
-     - Run
-   * - Router violations
-     - 11 left beside supply via stacks, 3 of them shorts of signal nets to VDD on M3
-     - routed-clock-layers
-   * - LVS
-     - 1 short, VDD to the three nets of the router's shorts
-     - signoff-routed-clock-layers
-   * - Port registers from the mean
-     - 75.8 ps at SS, 1 of 684 over 65 ps. The clock leaf split of the next run spread them to 155.2 ps with 107 over, and the flow has since been changed to balance port registers within 25 ps of the mean.
-     - signoff-routed-clock-layers, routed-clock-leaves
-   * - Clock-pin slew at TT
-     - 222.4 ps with 1,353 of 15,196 pins over 60 ps, then 106.1 ps with 6 over after the leaf split
-     - signoff-routed-clock-layers, routed-clock-leaves
-   * - Data-pin slew and capacitance
-     - 71 SI and SE pins over 0.32 ns at SS, 2 drivers over their 23.04 fF limit
-     - signoff-routed-clock-layers
-   * - Macro pin orientation
-     - 2 of 12 macros faced away from their logic, before the SRAMs of a lane were faced across a shared bay
-     - placement-no-fences
-
-The open items are those of ``signoff/pending`` and the README: hold at FF, data-pin slew at SS and clock-pin slew at TT in the base revision, the hold-buffer count, and the ECO revision, which is not built.
+The ECO revision is open: its round was still in detailed routing when these notes were written, so it has no sign-off, views or equivalence run yet.

@@ -208,6 +208,8 @@ Every register is a scan flop after the swap, with synchronous resets, in 16 cha
 
 Hold is repaired at both corners with a 10 ps margin, with ``scan_en`` free, so shift paths are repaired too. The flow's hold figure at the fast corner after global routing stood 2.3 ps above sign-off's on the routed layout (run routed-clock-leaves), and at a 20 ps margin 18,496 endpoints lay inside the margin after the tree. The platform bars the HB delay cells with every other ``*xp*`` cell, so the repair after the tree frees them. Slew and capacitance are repaired with 20% off the Liberty limits, because routed wires left 71 pins over the slew limit where estimated wires had met it (run routed-clock-layers).
 
+After detailed routing, a post-route repair stage reads the extracted wires at both corners, where its figures equalled sign-off's (run routed-repair). It upsizes the driver of each clock net with a register clock pin over 85 ps of slew at the slow corner (50 ps for a macro pin) and moves it to the middle of its sink pins when it stands more than 10 um away; it repairs slew and capacitance with 10% margins and hold with 10 ps at both corners, moving only new and resized cells. It then takes the wires off every signal net and routes all of them again from their guides, since the router, given only the changed nets beside the others' wires, did not converge. A slew swap then gives the LVT drivers of pins within 5% of a slew limit their SLVT twins, which keep the wires.
+
 Derived sizes and margins
 -------------------------
 
@@ -255,7 +257,7 @@ The RTL is frozen at commit 1ff6269, the RTL of the first routed run. Later comm
    * - Derived from
      - 60,740 cells, 9,760.3 um2 with scan flops, at 51.99% of 18,773.4 um2 free
 
-Two macros still face away from their logic (Floorplan). That is a placement question, which is left to the floorplan scripts and does not reopen the RTL.
+Two macros faced away from their logic at the freeze. That was a placement question, and the shared SRAM bays of the floorplan scripts closed it without reopening the RTL (run routed-shared-bay).
 
 Sign-off
 --------
