@@ -48,7 +48,7 @@ Figures of the base revision come from run routed-repair (the flow of commit 483
 ## Open items
 
 - Hold buffers at 42.9% of the flop count, over the plan's aim of a third.
-- The ECO revision at 1.25 ns (run eco-timing, this commit's flow): one round from the base's repaired database (`5_4_route_repair.odb`) routed to 0 violations; it touched 38 of 71,719 cells (0.05%: 32 added, 6 resized, 1 moved), its netlist passed `equiv` and `rtl` against the RTL, and its sign-off (`signoff run signoff/dba_engine_eco.toml`, run signoff-eco) passed slack in both modes at every corner at 1.25 ns (the flow's routed figures: setup +63.0 ps SS, +174.2 ps FF; hold +23.4 ps SS, +6.4 ps FF), clocks, routing, LVS-free checks run, DRC and IR, but failed: electrical, 4 data pins over 0.32 ns at SS up to 0.344 ns, behind long-wire buffers that the round's slew repair added after freeing the HB delay cells for hold (the cause; the fix is to free them only for the hold repair, or a slew swap stage on the round); and bench and gatesim, whose `resets` test at the ECO's 1.25 ns core period reads 00000000 across the core reset where it expects 00007534 or the reset value (not yet analysed). The ECO views, view check, own checks and the release are not done.
+- The ECO revision at 1.25 ns (run eco-timing, this commit's flow): one round from the base's repaired database (`5_4_route_repair.odb`) routed to 0 violations; it touched 38 of 71,719 cells (0.05%: 32 added, 6 resized, 1 moved), its netlist passed `equiv` and `rtl` against the RTL, and its sign-off (`signoff run signoff/dba_engine_eco.toml`, run signoff-eco) passed slack in both modes at every corner at 1.25 ns (the flow's routed figures: setup +63.0 ps SS, +174.2 ps FF; hold +23.4 ps SS, +6.4 ps FF), clocks, routing, DRC and IR (24 checks passed; SIGNOFF FAIL), and the own checks passed on its database (place check, target check at 1.25 ns, scan shift simulation, reset simulation), but it failed: electrical, 4 data pins over 0.32 ns at SS up to 0.344 ns, behind long-wire buffers that the round's slew repair added after freeing the HB delay cells for hold (the cause; the fix is to free them only for the hold repair, or a slew swap stage on the round); and bench and gatesim, whose `resets` test at the ECO's 1.25 ns core period reads 00000000 across the core reset where it expects 00007534 or the reset value (not yet analysed), with coverage, mutants and record failing behind the bench. The ECO views, view check, own checks and the release are not done.
 - Weaknesses: the post-route repair's session does not set the flow's list of barred cells, so its slew repair buffered two long wires with HB1xp67 delay cells, which the slew swap then made SLVT; the Liberty models leave OCV derates and output hold out (view check report); sign-off's DRC ran 68 of 340 windows; the post-route repair and the ECO round route every signal net again (about 2 hours each with 11 threads when the machine is shared), since the router did not converge when given only the changed nets.
 - No release yet: `signoff run --release` has not been run on either configuration.
 
