@@ -170,9 +170,9 @@ An AHB-Lite access to the core's registers and tables crosses from ``ahb_hclk`` 
    * - ``ack_rdata``, ``ack_error``
      - ``u_cfg``
      - ``u_ahb``
-     - held while ``ack`` is high, taken after the synchronized ``ack``
+     - held while ``ack`` is high and through a core reset, taken after the synchronized ``ack``
 
-The payload is held until the other side has seen the synchronized request or acknowledge, so it needs only a bound on its delay. The functional constraints bound all paths between the two clocks to one ``core_clk`` period with ``set_max_delay -ignore_clock_latency`` and check no hold between them. The SDC views carry these exceptions, and you must keep them if you time the flat netlist at the top level. The timing models hold no path between the clocks.
+The payload is held until the other side has seen the synchronized request or acknowledge, so it needs only a bound on its delay. The response registers have no reset, because a core reset clears ``ack`` up to two ``ahb_hclk`` cycles before the slave's synchronized copy falls, and the slave takes the response in that window. A read caught by a core reset therefore ends with ERROR or with the data read before the reset. The functional constraints bound all paths between the two clocks to one ``core_clk`` period with ``set_max_delay -ignore_clock_latency`` and check no hold between them. The SDC views carry these exceptions, and you must keep them if you time the flat netlist at the top level. The timing models hold no path between the clocks.
 
 Accesses to the core have wait states. An access to the SLA or context table waits until the running pass has ended, which can take a whole pass (DBA engine interface, Table accesses), so allow for it in any bus timeout.
 

@@ -468,6 +468,8 @@ module cfg_regs
   end
 
   // Response held while ack is high
+  // The response has no reset. The fabric side samples it until its copy of ack falls, up to two hclk
+  // cycles after a core reset has cleared ack, and a reset value there would end the read OKAY with 0.
   logic response_clk;
   logic respond_now;
 
@@ -475,16 +477,13 @@ module cfg_regs
 
   clock_gate u_response_gate (
     .clk(clk),
-    .enable(respond_now | rst),
+    .enable(respond_now),
     .test_enable(scan_en),
     .gated_clk(response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (rst) begin
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
-    end else if (state == TABLE_WAIT) begin
+    if (state == TABLE_WAIT) begin
       ack_rdata <= write ? 32'd0 : table_rdata_q;
       ack_error <= 1'b0;
     end else begin
