@@ -26,7 +26,8 @@ ECO_BASE_STAMP ?= $(STAMPS)/repair-$(REPAIR_HASH)
 
 ECO_DESIGN := $(WORK)/results/asap7/dba_engine
 ECO_STAMPS := $(WORK)/stamps/eco
-ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.tcl eco/touched.tcl flow/sdc_strict.tcl \
+ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.tcl eco/touched.tcl flow/slew_swap.tcl \
+  flow/sdc_strict.tcl \
   flow/route_pre.tcl constraints/func.sdc constraints/common.sdc
 
 # Round hash: it chains the base's repair hash, so a new base reruns the round
@@ -40,7 +41,8 @@ eco_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-# One round: repair, detailed routing under the machine's routing lock, and the touched count.
+# One round: repair, detailed routing under the machine's routing lock, the slew swap of the base's
+# post-route stage on the extracted wires, and the touched count.
 # $(1) round, $(2) input database, $(3) repairs
 define eco_round
 rm -f $(ECO_STAMPS)/$(1)-*
@@ -53,6 +55,10 @@ ECO_INPUT=$(abspath $(2)) ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb
 ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb ECO_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_final.odb \
   ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_THREADS=$(ECO_THREADS) \
   flock $(ECO_LOCK) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route
+DBA_SWAP_INPUT=6_final.odb DBA_SWAP_SDC=6_final.sdc DBA_SWAP_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_swapped.odb \
+  CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl \
+  RUN_LOG_NAME_STEM=eco_slew_swap
+mv $(ECO_DESIGN)/eco_$(1)/6_swapped.odb $(ECO_DESIGN)/eco_$(1)/6_final.odb
 ECO_START=$(abspath $(2)) ECO_BASE=$(abspath $(ECO_BASE)) ECO_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_final.odb \
   ECO_TOUCH_LIMIT=$(ECO_TOUCH_LIMIT) ECO_REPORTS=$(WORK)/reports/asap7/dba_engine/eco_$(1) \
   $(OPENROAD) -exit -no_splash eco/touched.tcl 2>&1 | tee $(WORK)/logs/asap7/dba_engine/eco_$(1)/eco_touched.log

@@ -42,11 +42,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Free the hold cells, which the platform bars with every other *xp* cell
+# Bar the flow's cells, the hold cells among them, until hold repair
 set_dont_use $::env(DONT_USE_CELLS)
-if {"hold" in $repairs} {
-  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-}
 
 # Open incremental global routing on the routed database
 remove_fillers
@@ -69,9 +66,11 @@ if {"setup" in $repairs} {
     -skip_pin_swap -skip_gate_cloning -repair_tns 100 -verbose
 }
 
-# Repair hold
+# Repair hold with the hold cells freed
+# They stay barred for slew and setup repair, where as wire buffers they left pins over the slew limit.
 if {"hold" in $repairs} {
   puts "ECO repair: hold with $hold_margin ps of margin"
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
     -verbose
 }

@@ -145,8 +145,13 @@ dict for {net worst} $slow {
 }
 puts "Route repair: $upsized clock drivers upsized, $moved moved"
 
-# Repair slew and capacitance, then hold at both corners
+# Repair slew and capacitance with the flow's cells
+# The hold cells are barred again here, since as wire buffers they drove long nets past the slew limit.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair hold at both corners with the hold cells freed
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(DBA_REPAIR_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 20 -verbose
 

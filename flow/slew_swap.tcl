@@ -6,7 +6,7 @@
 # wires, and 4 pins stayed up to 11.8 ps over the 0.32 ns limit at the slow corner once their nets
 # were routed (run routed-repair).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(DBA_SWAP_INPUT) 5_1_grt.sdc
+load_design $::env(DBA_SWAP_INPUT) [expr {[info exists ::env(DBA_SWAP_SDC)] ? $::env(DBA_SWAP_SDC) : "5_1_grt.sdc"}]
 set block [ord::get_db_block]
 set output $::env(DBA_SWAP_OUTPUT)
 
