@@ -6,9 +6,10 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
-# The post-route repair routes every signal net again; its runs were timed at 11 threads, and a
-# detailed routing peaks at about 28 GB, so one runs at a time (the routing lock).
-REPAIR_CORES ?= 11
+# Detailed routing takes most of a run, and one peaks at about 28 GB, so one runs at a time (the
+# routing lock) with most of the machine's threads. The post-route repair routes every signal net again.
+ROUTE_CORES ?= 14
+REPAIR_CORES ?= 14
 REPAIR_HOLD_MARGIN ?= 10
 DRT_LOCK ?= $(WORK)/drt.lock
 FLOW_VARIANT ?= base
@@ -126,7 +127,8 @@ route: $(STAMPS)/route-$(ROUTE_HASH)
 $(STAMPS)/route-$(ROUTE_HASH): $(call stale,5_route.odb) | $(STAMPS)/cts-$(CTS_HASH)
 	@echo "== routing ($(ROUTE_HASH))"
 	rm -f $(STAMPS)/route-* $(RESULTS)/5_*
-	$(ORFS) do-route
+	mkdir -p $(dir $(DRT_LOCK))
+	flock $(DRT_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-route
 	mkdir -p $(STAMPS) && touch $@
 
 # Post-route repair: the last slew, clock slew and hold misses on extracted parasitics, then every

@@ -13,7 +13,7 @@ ECO_CAP_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 20
 ECO_SLVT_LIMIT ?= 35
 ECO_TOUCH_LIMIT ?= 5
-ECO_THREADS ?= 11
+ECO_THREADS ?= 14
 ECO_LOCK ?= $(WORK)/drt.lock
 ECO_SIGNOFF_ARGS ?=
 
@@ -68,7 +68,7 @@ endef
 .PHONY: eco eco-timing eco-equiv eco-signoff eco-cases
 
 # One round repairs slew and capacitance, then setup at the ECO's period, then hold. Each round routes
-# every signal net again from its guides (about 85 minutes at 11 threads), so the repairs share a
+# every signal net again from its guides (about two hours at 11 threads), so the repairs share a
 # round; a further round would start from eco_timing/6_final.odb in the same way.
 eco-timing: $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH)
 $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH): $(call eco_stale,eco_timing/6_final.odb) | $(ECO_BASE_STAMP)

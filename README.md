@@ -95,4 +95,4 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make signoff-base` | rebuilds the base to GDS, then runs `signoff run signoff/dba_engine.toml` in full and the own checks on it (`scripts/signoff_all.sh`) |
 | `make signoff` | `make signoff-base`, then the ECO revision to GDS, `signoff run signoff/dba_engine_eco.toml` in full and the own checks on it at 1.25 ns |
 
-`NUM_CORES` (default 8) sets the flow's threads; runs repeat exactly at a fixed count. Run routed-two-lanes used 10 up to global routing and 14 after it, and detailed routing gave the same violation count at each pass with either; run routed-clock-layers used 12 throughout, run routed-shared-bay 8 up to global routing and 11 in detailed routing, and run routed-repair 11 in the post-route repair and the slew swap (`REPAIR_CORES`); the ECO round uses 11 (`ECO_THREADS`). Build results go to `build/`, which is not committed. The routed layout picture is drawn from the GDS by `klayout -zz -r scripts/gds_image.py -rd gds=FILE -rd image=PNG`.
+`NUM_CORES` (default 8) sets the flow's threads up to global placement, the clock tree and global routing; detailed routing (`ROUTE_CORES`), the post-route repair and slew swap (`REPAIR_CORES`) and the ECO round (`ECO_THREADS`) use 14, one routing at a time under a lock. Runs repeat exactly at a fixed thread count. Build results go to `build/`, which is not committed. The routed layout picture is drawn from the GDS by `klayout -zz -r scripts/gds_image.py -rd gds=FILE -rd image=PNG`.
