@@ -927,25 +927,33 @@
     check_counters("after reprogramming");
     check_entries(8, "after the core reset");
 
-    // Core reset falling across a register read, then a table read, one hclk step at a time
-    watchdog_cycles = cyc + 30000;
+    // Core reset falling across a register read, then a table read, at each hclk offset and 50 ps phase
+    // The fall is stepped from 10 ps to 1.96 ns after the hclk edge, because a lost response can hide between two core
+    // edges. Core edges lie 50 ps past an hclk edge and every 100 ps on at 1.30 ns, and 125 ps past it and every 250 ps
+    // on at 1.25 ns, so every gap between them gets a fall and no fall meets an edge of either clock.
+    watchdog_cycles = cyc + 1200000;
     for (int kind = 0; kind < 2; kind++) for (int offset = 0; offset < ((kind == 0) ? 7 : 12); offset++) begin
-      ahb_xfer probe;
-      logic [15:0] address;
-      logic [31:0] earlier;
-      earlier = 32'(30000 + 16 * kind + offset);
-      address = (kind == 0) ? 16'(A_CAPACITY) : 16'(16 * (4 * offset + 40 + kind));
-      ahb_write(address, earlier);
-      probe = ahb_post(address, 0, '0, 0);
-      while (probe.hissued == 0 && !probe.done) @(hedge_event);
-      core_reset_pulse(10, probe.hissued + offset);
-      ahb_wait(probe);
-      if (!probe.error)
-        check(probe.rdata == earlier || probe.rdata == ((kind == 0) ? 32'd38880 : 32'd0), "read across the core reset",
-              $sformatf("%s ended OKAY with %08h, neither %08h nor the reset value", probe.describe(), probe.rdata, earlier));
-      $display("progress: core reset %0d hclk cycles into the data phase of a %s read: %s after %0d wait states", offset,
-               (kind == 0) ? "register" : "table", probe.error ? "ERROR" : "OKAY", probe.waits);
-      wait_core_ready();
+      for (int phase = 0; phase < 40; phase++) begin
+        ahb_xfer probe;
+        logic [15:0] address;
+        logic [31:0] earlier;
+        real after_ns;
+        after_ns = hclk_ns * (phase + 0.2) / 40.0;
+        earlier = 32'(30000 + 1024 * kind + 64 * offset + phase);
+        address = (kind == 0) ? 16'(A_CAPACITY) : 16'(16 * (4 * offset + 40 + kind));
+        ahb_write(address, earlier);
+        probe = ahb_post(address, 0, '0, 0);
+        while (probe.hissued == 0 && !probe.done) @(hedge_event);
+        core_reset_pulse(10, probe.hissued + offset, after_ns);
+        ahb_wait(probe);
+        if (!probe.error)
+          check(probe.rdata == earlier || probe.rdata == ((kind == 0) ? 32'd38880 : 32'd0), "read across the core reset",
+                $sformatf("%s ended OKAY with %08h, neither %08h nor the reset value (core reset %0d hclk cycles and %0.3f ns into the data phase)",
+                          probe.describe(), probe.rdata, earlier, offset, after_ns));
+        $display("progress: core reset %0d hclk cycles and %0.3f ns into the data phase of a %s read: %s after %0d wait states", offset,
+                 after_ns, (kind == 0) ? "register" : "table", probe.error ? "ERROR" : "OKAY", probe.waits);
+        wait_core_ready();
+      end
     end
     pass_check("core reset sweep", "reads caught by a core reset ended with ERROR, or OKAY with data from before or after the reset");
   endtask

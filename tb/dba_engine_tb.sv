@@ -728,12 +728,12 @@ module dba_engine_tb;
     ahb_write(A_CTRL, {23'b0, clear, ports, 3'b0, enable});
   endtask
 
-  // Resets, changed a quarter period after an edge
-  task automatic core_reset_pulse(int low_cycles = 10, longint at_h = -1);
+  // Resets, changed a quarter period after an edge, or after_ns after hclk edge at_h
+  task automatic core_reset_pulse(int low_cycles = 10, longint at_h = -1, real after_ns = hclk_ns / 4.0);
     longint fall_h;
     if (at_h >= 0) begin
       while (hcyc < at_h) @(hedge_event);
-      #(hclk_ns / 4.0);
+      #(after_ns);
     end else begin
       @(edge_event);
       #(period_ns / 4.0);
