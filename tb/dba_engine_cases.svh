@@ -728,13 +728,33 @@
     pass_check("DR11", "all-ones SLA read back, grants 65535, 65535 and 65520, Alloc-ID base 0x3FFF, overhead 4095");
   endtask
 
+  // PASS_CYCLES of a paused pass against the end marker of a port without grants, which leaves late by the pause
+  task automatic check_paused_pass(longint reference, string name, output int value);
+    longint expected;
+    read_pass_cycles(value);
+    expected = pass_length + end_marker_delay[1] - reference;
+    $display("progress: pass %04h with port 2 stalled took %0d cycles, end marker on port 1 %0d cycles late", model.last_n, value,
+             end_marker_delay[1] - reference);
+    check(end_marker_pass[1] == model.passes, name, $sformatf("port 1 sent no end marker in pass %04h", model.last_n));
+    check(expected < 65535, name, $sformatf("stimulus: the pass for frame %04h lasted %0d cycles, beyond the 16 bits of PASS_CYCLES",
+                                            model.last_n, expected));
+    check(value == expected, name,
+          $sformatf("PASS_CYCLES %0d, expected %0d because the end marker on port 1 left %0d cycles later than after a pass without pauses",
+                    value, expected, end_marker_delay[1] - reference));
+  endtask
+
   // Framer wait
   task automatic test_framer();
+    localparam int LONG_PASS = 65494;
     longint start;
     ahb_xfer x;
     ahb_xfer table_read;
     int wait_value;
-    watchdog_cycles = 20000 + 4 * frame_period;
+    int value;
+    int stalled_length;
+    longint marker_reference;
+    longint stretch;
+    watchdog_cycles = 100000 + 4 * frame_period;
 
     program_registers(0, 38880, 2, 64);
     for (int p = 0; p < PORTS; p++) begin
@@ -748,6 +768,9 @@
     // First pass normal; port 1 has no grants and sends an end marker
     wait_until(start + pass_length + 88);
     check(structures_taken[1] == 1, "second review (e) end marker", $sformatf("port 1 sent %0d structures", structures_taken[1]));
+    marker_reference = end_marker_delay[1];
+    read_pass_cycles(value);
+    check(value == pass_length, "framer PASS_CYCLES without pauses", $sformatf("%0d, expected %0d", value, pass_length));
 
     // Port 2 framer stuck through the second pass
     ready_mode[2] = 2;
@@ -790,9 +813,24 @@
     ready_mode[2] = 0;
     wait_until(start + 3 * frame_period + pass_length + 1888);
     quiesce();
+    check_paused_pass(marker_reference, "PASS_CYCLES after a framer stall", stalled_length);
     check(model.counter[C_FRAMER_DROPS + 2] == 31, "DR7 FRAMER_DROPS[2]", $sformatf("model counted %0d", model.counter[C_FRAMER_DROPS + 2]));
     check_counters("framer");
     pass_check("DR7 and second review (e)", "held structure kept, one end marker with last, 31 drops, READY_WAIT 0 waits");
+
+    // Repeat the stalled pass for a frame R on, which has the same step order, with a stall longer by an even
+    // number of cycles. The pass grows by the same amount, to just short of the 16-bit limit of PASS_CYCLES.
+    stretch = LONG_PASS - stalled_length;
+    start = cyc + 100;
+    frames(start, model.last_n + 16'(model.rows), 1);
+    wait_until(start + 1);
+    ready_mode[2] = 2;
+    wait_until(start + pass_length + 1488 + stretch);
+    ready_mode[2] = 0;
+    wait_until(start + pass_length + 1888 + stretch);
+    quiesce();
+    check_paused_pass(marker_reference, "PASS_CYCLES after a long framer stall", value);
+    pass_check("PASS_CYCLES with pauses", $sformatf("%0d and %0d cycles, as late as the end marker of an idle port", stalled_length, value));
 
     // Wait boundary on every port: one cycle short twice, then exactly the wait early in the pass
     wait_value = 40;

@@ -242,6 +242,10 @@ module dba_engine_tb;
   int port_span_min = 1 << 30;
   int port_span_max = 0;
 
+  // Last end marker of a pass on each port, in cycles after the frame_start of that pass
+  longint end_marker_delay[PORTS] = '{default: -1};
+  int end_marker_pass[PORTS] = '{default: -1};
+
   task automatic wait_cycles(int count);
     repeat (count) @(edge_event);
   endtask
@@ -349,7 +353,13 @@ module dba_engine_tb;
     int t;
     int step;
     structures_taken[p]++;
-    if (s_alloc_data[p][63:50] == MARKER_ID && s_alloc_data[p][31:16] == 0) return;
+    if (s_alloc_data[p][63:50] == MARKER_ID && s_alloc_data[p][31:16] == 0) begin
+      if (model.mode[p] == PORT_NORMAL) begin
+        end_marker_delay[p] = cyc - model.start_cycle;
+        end_marker_pass[p] = model.passes;
+      end
+      return;
+    end
     t = (int'(s_alloc_data[p][63:50]) - int'(model.pass_base)) & 16'h3FFF;
     if (t >= TCONTS) return;
     grant_words[t] += s_alloc_data[p][31:16];
