@@ -49,7 +49,15 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  puts "Target check: parasitics extracted from the routed wires"
+
+  # Read the extracted parasitics back from a SPEF file. Timed straight after extraction, the same
+  # layout read 27 ps more setup slack and 120 ps less insertion delay than sign-off, which times
+  # the SPEF.
+  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] target_check_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  puts "Target check: parasitics extracted from the routed wires and read back from SPEF"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
