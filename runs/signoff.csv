@@ -14,3 +14,18 @@ dba_engine,setup_slack_ns,0.042106
 dba_engine,synth_cells,60576
 dba_engine,timed_endpoints,65342
 dba_engine,wire_length_um,569481
+dba_engine_eco,bench_pass_cycles,1024
+dba_engine_eco,bench_report_credit_cycles,3
+dba_engine_eco,cell_area_um2,11022.9
+dba_engine_eco,core_area_um2,29098.4
+dba_engine_eco,die_area_um2,30726
+dba_engine_eco,excepted_endpoints,300
+dba_engine_eco,exceptions,12
+dba_engine_eco,hold_slack_ns,0.007879
+dba_engine_eco,max_delays_ns,11.25
+dba_engine_eco,period_ns,1.25
+dba_engine_eco,power_mw,100.206
+dba_engine_eco,setup_slack_ns,0.053468
+dba_engine_eco,synth_cells,60576
+dba_engine_eco,timed_endpoints,65342
+dba_engine_eco,wire_length_um,569109
