@@ -1,14 +1,14 @@
 DBA engine integration notes
 ============================
 
-``dba_engine`` is the dynamic bandwidth allocation engine of an XGS-PON OLT. It serves four PON ports and 1,024 T-CONTs. It takes CTI hints from the fronthaul MAC on its east edge and DBRu reports from the burst receivers on its north edge, and it sends allocation structures to the four framers from its south edge. Software reaches its tables and registers over AHB-Lite on the west edge. The block is one flat level in ASAP7 with two reconciliation lanes, 12 memory macros and 15,193 scan flops. It comes in two revisions built from the same RTL (commit 1ff6269) on the same floorplan: the base revision runs ``core_clk`` at 1.30 ns and the ECO revision at 1.25 ns.
+``dba_engine`` is the dynamic bandwidth allocation engine of an XGS-PON OLT. It serves four PON ports and 1,024 T-CONTs. It takes CTI hints from the fronthaul MAC on its east edge and DBRu reports from the burst receivers on its north edge, and it sends allocation structures to the four framers from its south edge. Software reaches its tables and registers over AHB-Lite on the west edge. The block is one flat level in ASAP7 with two reconciliation lanes, 12 memory macros and 15,193 scan flops. It comes in two revisions built from the same RTL (commit e9dbdfe) on the same floorplan: the base revision runs ``core_clk`` at 1.30 ns and the ECO revision at 1.25 ns.
 
-The behaviour at the ports and registers is defined in the interface specification (DBA engine interface) and is not repeated here. Figures of the base revision come from run routed-repair and its sign-off run signoff-repair. The ECO revision is routed by run eco-timing and is not signed off yet.
+The behaviour at the ports and registers is defined in the interface specification (DBA engine interface) and is not repeated here. Figures of the base revision come from run routed-release, its sign-off run signoff-release and the target check of commit cd452b1 on its database. Figures of the ECO revision come from run eco-release and its sign-off run signoff-eco-release.
 
 Outline and pins
 ----------------
 
-The die is 333.180 x 92.340 um, and the core is 331.020 x 88.020 um from (1.080, 2.160) um. The outline is the same in both revisions. The long edges face north, towards the burst receivers, and south, towards the framers. Inside the block, signals are routed on M2 to M7, and M8 and M9 carry only the supply mesh. The LEF abstract blocks all layers that the block uses over its whole outline, so you cannot route top-level nets across the block. Connect to it at its pins only.
+The die is 332.748 x 92.340 um, and the core is 330.588 x 88.020 um from (1.080, 2.160) um. The outline is the same in both revisions. The long edges face north, towards the burst receivers, and south, towards the framers. Inside the block, signals are routed on M2 to M7, and M8 and M9 carry only the supply mesh. The LEF abstract blocks all layers that the block uses over its whole outline, so you cannot route top-level nets across the block. Connect to it at its pins only.
 
 Signal pins
 ^^^^^^^^^^^
@@ -79,7 +79,7 @@ The 717 signal pins lie on the die edge, each 0.192 um deep and one track (0.024
      - ``cti_valid``, ``cti_ready``, ``cti_data[127:0]``
      - 130
 
-The tables are derived from the floorplan scripts and the port list of the interface specification (DBA engine interface, Ports). ``flow/pin_edges.tcl`` lists the port patterns of each edge in placement order. ``flow/pins.tcl`` spreads an edge's pins evenly over the tracks of its first layer, and it adds a second layer (M6 on the east and west edges, M7 on the north and south edges) only when the first has too few tracks. The east and west spans are the gap between the two register files at each end of the strip. The north and south spans are the centre between the inner register-file columns, less their 2 um halos. Each span starts and ends 1 um inside these limits. On the frozen outline the east and west spans hold 391 M4 tracks and the north and south spans 2,515 M5 tracks, so no pin is on M6 or M7. The floorplan step prints each edge's pin count, span and layers in its log. For the exact pin shapes, use the LEF abstract.
+The tables are derived from the floorplan scripts and the port list of the interface specification (DBA engine interface, Ports). ``flow/pin_edges.tcl`` lists the port patterns of each edge in placement order. ``flow/pins.tcl`` spreads an edge's pins evenly over the tracks of its first layer, and it adds a second layer (M6 on the east and west edges, M7 on the north and south edges) only when the first has too few tracks. The east and west spans are the gap between the two register files at each end of the strip. The north and south spans are the centre between the inner register-file columns, less their 2 um halos. Each span starts and ends 1 um inside these limits. In the base revision's floorplan log (run routed-release) the east and west spans run from 36.780 to 55.500 um and the north and south spans from 102.876 to 223.356 um, and every pin fits on the first layer, so no pin is on M6 or M7. The floorplan step prints each edge's pin count, span and layers in its log. For the exact pin shapes, use the LEF abstract.
 
 Note that some pins carry nothing. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read, and neither are ``cti_data[33:24]`` and ``cti_data[97:88]``, the fraction bits of each record's slot time. ``alloc<p>_data[15]`` (FWI) is always 0.
 
@@ -113,15 +113,15 @@ The two clocks are asynchronous to each other, and you should treat them as unre
    * - Figure
      - Base
      - ECO
-   * - Mean ``core_clk`` insertion delay at the registers, slow and fast corners (target check)
-     - 320.3 ps (slow), 186.3 ps (fast); skew 116.1 and 66.8 ps
-     - not signed off yet
+   * - Mean ``core_clk`` insertion delay at the registers and macros, slow and fast corners, and the spread of all sinks (target check)
+     - 471.5 ps (slow), 280.4 ps (fast); skew 205.8 and 136.3 ps
+     - 473.1 ps (slow), 281.4 ps (fast); skew 203.8 and 134.4 ps
    * - Farthest port register from the mean of ``core_clk``, at SS, TT and FF
-     - 47.7, 35.9 and 28.8 ps, none over
-     - not signed off yet
+     - 43.6, 35.4 and 29.6 ps, none over
+     - 44.0, 35.7 and 29.9 ps, none over
    * - Clock-pin slew at TT, worst and pins over 60 ps
-     - 54.4 ps, none over
-     - not signed off yet
+     - 51.9 ps, none over
+     - 52.2 ps, none over
 
 Resets
 ^^^^^^
@@ -239,7 +239,7 @@ Each flop passes its inverted output (QN) to the next scan input, so the data is
 
 The lengths follow from the stitch, which cuts the flops into 32 bands of equal count and gives each chain two of them. The stitch writes the length, end flops and lockup latches of each chain to ``build/flow/reports/asap7/dba_engine/base/scan_chains.txt``. The ECO rounds keep the flops and their order in each chain.
 
-Each chain holds its ``ahb_hclk`` flops first and its ``core_clk`` flops after them, so it changes domain at most once, from ``ahb_hclk`` to ``core_clk``. Where it does, a DLLx1 latch (``scan_lockup_<i>``) on the clock of the last ``ahb_hclk`` flop drives the first ``core_clk`` flop. The latch is open while its clock is low, so with both clocks rising together it adds no shift cycle, and a chain shifts in as many cycles as it has flops. Which chains cross depends on the placement. The base layout has 4, on chains 7 to 10 (run routed-shared-bay, whose placement and chains run routed-repair keeps).
+Each chain holds its ``ahb_hclk`` flops first and its ``core_clk`` flops after them, so it changes domain at most once, from ``ahb_hclk`` to ``core_clk``. Where it does, a DLLx1 latch (``scan_lockup_<i>``) on the clock of the last ``ahb_hclk`` flop drives the first ``core_clk`` flop. The latch is open while its clock is low, so with both clocks rising together it adds no shift cycle, and a chain shifts in as many cycles as it has flops. Which chains cross depends on the placement. The base layout has 4, on chains 7 to 10 (run routed-release).
 
 Shift timing
 ^^^^^^^^^^^^
@@ -302,15 +302,15 @@ Sign-off computes the static IR drop and allows at most 3% on each rail. The ana
      - ECO
    * - IR drop on VDD
      - 2.14% (15.0 mV)
-     - not signed off yet
+     - 2.19% (15.3 mV)
    * - IR drop on VSS
-     - 2.19% (15.4 mV)
-     - not signed off yet
+     - 2.20% (15.4 mV)
+     - 2.24% (15.7 mV)
    * - Power in ``func`` at TT on the workload run, and the macros' part of it
-     - 98.40 mW, of which the macros 90.97 mW
-     - not signed off yet
+     - 98.29 mW, of which the macros 90.97 mW
+     - 100.21 mW at 1.25 ns, of which the macros 92.62 mW
 
-The macros' power comes from the kit's placeholder memory views and makes up most of the figure (90.97 of 98.40 mW in run signoff-repair), so replace it with the figures of the memories that you use.
+The macros' power comes from the kit's placeholder memory views and makes up most of the figure (90.97 of 98.29 mW in run signoff-release), so replace it with the figures of the memories that you use.
 
 Memories
 --------
@@ -410,10 +410,13 @@ The ECO makes one round, whose repairs run in this order:
      - Vt swap, size up, buffering, load splitting, size down (no pin swap or gate cloning)
      - 50 ps of setup slack at SS
    * - Hold
-     - hold buffers, with the HB delay cells allowed
+     - hold buffers, with the HB delay cells allowed only here
      - 8 ps of hold slack at FF
+   * - Slew swap, after routing
+     - SLVT twins for the LVT drivers of pins over 304 ps at SS on the extracted wires
+     - 5% under the 0.32 ns limit
 
-The hold margin is smaller than the setup margin because the base's post-route repair already leaves every endpoint just above its own 10 ps hold margin, and no hold budget follows the period. After the repairs, the round takes the wires off every signal net and routes them all again from their global-route guides, as the base's post-route repair does. At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's repaired database before the slew swap (``5_4_route_repair.odb``); the two drivers that the swap makes SLVT in the base are left to the round's own slew repair, which buffers and sizes those nets itself. On the base of run routed-repair the round found +43.6 ps of setup slack at 1.25 ns at SS before repair, and with its margins repaired 30 slew misses (17 buffers, 4 resized), 2 setup endpoints (1 size-up, 1 Vt swap) and 15 hold endpoints (15 buffers): 37 cells added or resized and 5 moved, about 0.06% of the instances. The touched count of the stage itself runs after its routing.
+The hold margin is smaller than the setup margin because the base's post-route repair already leaves every endpoint just above its own 10 ps hold margin, and no hold budget follows the period. After the repairs, the round takes the wires off every signal net and routes them all again from their global-route guides, as the base's post-route repair does. At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's repaired database before the slew swap (``5_4_route_repair.odb``), whose swap found nothing to change in run routed-release. On that database the round found -7.9 ps of setup slack at 1.25 ns at SS and +2.7 ps of hold slack at FF before repair. With its margins it repaired 21 slew misses (20 buffers), 4 setup endpoints (2 size-ups, 3 Vt swaps) and 14 hold endpoints (11 buffers), and its estimate after repair read +53.0 ps of setup slack at SS and +8.3 ps of hold slack at FF. Routed again, it read +53.5 ps of setup slack at SS and +7.9 ps of hold slack at FF, the slew swap found no pin over 304 ps, and the round touched 33 of the base's 70,697 instances (0.05%): 31 added and 2 resized. The touched count runs after routing and the slew swap.
 
 Hand-off views
 --------------
@@ -442,7 +445,7 @@ Hand-off views
 
 The SDC views keep the board driver and load of the constraints, and their port delays name the reference register inside the block with ``-reference_pin``. Use them with the netlist and SPEF, where that pin exists.
 
-Each timing model is written with only the libraries of its corner loaded, because with several corners loaded each model took the slow corner's clock-to-output delays. The models are written from the functional constraints without ``set_driving_cell`` and ``set_load``, so their arcs start from ideal edges at the ports, and your drivers and loads apply at the top level. ``make view-check`` compares the abstract's pins and size with the routed database, and the SS and FF models with its flat timing, port group by port group. Each port must lie within 10 ps. It does not judge output hold, because the models give the clock-to-output arcs the late arrival only, nor the reset inputs, whose ``set_max_delay`` bounds the models cannot carry. The models' check arcs carry no derate. Time hold at the block's outputs and the reset bounds with the netlist, SPEF and SDC views. On the base views of run routed-repair, the view check passed 32 items, and 14 were not judged (its report lists them).
+Each timing model is written with only the libraries of its corner loaded, because with several corners loaded each model took the slow corner's clock-to-output delays. The models are written from the functional constraints without ``set_driving_cell`` and ``set_load``, so their arcs start from ideal edges at the ports, and your drivers and loads apply at the top level. ``make view-check`` compares the abstract's pins and size with the routed database, and the SS and FF models with its flat timing, port group by port group. Each port must lie within 10 ps. It does not judge output hold, because the models give the clock-to-output arcs the late arrival only, nor the reset inputs, whose ``set_max_delay`` bounds the models cannot carry. The models' check arcs carry no derate. Time hold at the block's outputs and the reset bounds with the netlist, SPEF and SDC views. On the base views of run routed-release, the view check passed 32 items, and 14 were not judged (its report lists them).
 
 Open items and known weaknesses
 -------------------------------
@@ -459,7 +462,7 @@ These weaknesses come with the design and the kit, and they stay at the release:
    * - No metal fill
      - The GDS has filler cells but no metal fill. Fill it at the chip level.
    * - Partial DRC
-     - In run signoff-repair the deck ran 258 rules on 68 of the 340 windows, and 20,346 markers in 17 rules that stock blocks also break were not judged. Run chip-level DRC over the block.
+     - In run signoff-release the deck ran 258 rules on 68 of the 340 windows, and 20,003 markers in 17 rules that stock blocks also break were not judged. Run chip-level DRC over the block.
    * - No antenna rules
      - ASAP7 has no antenna rules, so no antenna check was made.
    * - One SPEF
@@ -471,6 +474,8 @@ These weaknesses come with the design and the kit, and they stay at the release:
    * - Pass time
      - With two lanes a pass takes 1,024 cycles, against 512 planned for four lanes. The locked limits now set 1,024 cycles for two lanes.
 
-The base revision is signed off (run signoff-repair, SIGNOFF PASS). Its one open item, in ``signoff/pending``, is the hold-buffer count: 6,522 hold buffers on 15,193 flops (42.9%), against the implementation plan's aim of under a third. Each hold buffer adds area and leakage but no functional risk. The items that earlier runs left open (router violations and the LVS short beside the supply via stacks, port skew, clock-pin slew, data-pin slew and capacitance, hold at FF, and macros facing away from their logic) are closed in run signoff-repair; the run records give their history.
+The base revision is signed off (run signoff-release, SIGNOFF PASS). Its one open item, in ``signoff/pending``, is the hold-buffer count: 5,997 hold buffers on 15,193 flops (39.5%), against the implementation plan's aim of under a third. Each hold buffer adds area and leakage but no functional risk. Its setup slack at SS is +42.1 ps, because the post-route repair's hold buffers sit on its worst path (run routed-release).
 
-The ECO revision is open: its round was still in detailed routing when these notes were written, so it has no sign-off, views or equivalence run yet.
+The outline follows the synthesized area, so it is 0.432 um narrower than at the RTL freeze (332.748 um against 333.180 um). Take the outline and pins from the LEF abstract of the revision that you use.
+
+The ECO revision is signed off at 1.25 ns (run signoff-eco-release, SIGNOFF PASS), with setup WNS +53.5 ps at SS and hold WNS +7.9 ps at FF, port skew within 44.0 ps and 4.5% SLVT. Its netlist passed the equivalence checks against the RTL (run eco-release-equiv), with 52 of 48,807 compare points resting on random simulation rather than a proof, as 53 do in the base. It shares the base's open hold-buffer item, with 11 more hold buffers. Both revisions' views passed the view check (32 items, 14 not judged).

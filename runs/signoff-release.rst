@@ -96,3 +96,17 @@ The target check of that run timed the layout on parasitics annotated straight a
 The skew is the spread of all core_clk sinks, the 12 macros' clock pins among them. Sign-off's own figure is 149.6 ps at SS, and its port registers lie within 43.6 ps of their mean arrival of 441.0 ps. The insertion delay and skew that earlier records give (320.3 ps and 116.1 ps in run routed-repair) were read the old way and are low by about the same amount.
 
 Hold buffers by the endpoint that they feed (``make hold-buffers``): 2,103 on scan links, 239 on D pins, 79 on macro inputs and 3,576 ahead of data logic, 5,997 in all on 15,193 flops (39.5%), against 6,522 (42.9%) in run routed-repair and the aim of under a third.
+
+Release run
+-----------
+
+``scripts/signoff_all.sh`` with ``SIGNOFF_ARGS="--release -j 4"`` then ran ``signoff run signoff/dba_engine.toml --release`` on the same database from a clean clone of commit c9524c2, which holds this record's ``runs/signoff.csv``, beside the locked limits (run release-base). It gave SIGNOFF PASS with 29 checks passed: the 27 above, the lock (the locked limits file unchanged and included) and the record (every figure equal to the one recorded). The own checks passed again on the same database, with the target check of that commit.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   SIGNOFF PASS dba_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   place-check PASS
+   target-check PASS
+   scan-sim PASS
+   xreset PASS
