@@ -79,3 +79,14 @@ Own checks on the same database, at 1.25 ns, with the target check of commit cd4
    xreset PASS
 
 The scan shift simulation ran the ECO netlist against the base's chain report, whose chains the round keeps. ``make views FLOW_VARIANT=eco`` wrote the ECO views, and ``make view-check FLOW_VARIANT=eco`` passed 32 items with 14 not judged, as on the base views.
+
+Release run
+-----------
+
+``signoff run signoff/dba_engine_eco.toml --release -j 10`` then ran on the same database from a clean clone of commit f32fc9f, which holds the ECO rows of ``runs/signoff.csv``, beside the locked limits (run release-eco). It gave SIGNOFF PASS with 30 checks passed: the 28 above, the lock and the record (17 items, every figure equal to the one recorded).
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS dba_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -2,55 +2,74 @@
 
 The cooperative dynamic bandwidth allocation (DBA) engine of an XGS-PON OLT. Each engine serves four PON ports and 1,024 T-CONTs. For every upstream frame it merges cooperative transport interface (CTI) hints from the fronthaul MAC with DBRu buffer reports from the burst receivers, applies each T-CONT's fixed, assured and non-assured shares, and sends 64-bit allocation structures to the four framers. SLA tables and counters are reached over AHB-Lite on the fabric clock. The block is implemented flat in ASAP7 with OpenROAD-flow-scripts, with two reconciliation lanes, four BWmap builders and 12 SRAM macros.
 
-![Routed engine (run routed-repair), metals M2 to M9 drawn from the GDS](runs/routed-repair.png)
+![Routed engine (run routed-release), metals M2 to M9 drawn from the GDS](runs/routed-release.png)
 
-The base revision at 1.30 ns is signed off: run signoff-repair gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF on the layout of run routed-repair, and the project's own checks passed on the same database (place check, target check, scan shift simulation, four-state reset simulation). That layout is run routed-shared-bay after the post-route repair stage and the slew swap (`make route-repair`, `make slew-swap`). The pending list holds one row, the hold-buffer count, which is an aim of the implementation plan and not a sign-off limit. The ECO revision at 1.25 ns is routed from this base by one ECO round; see Open items for where it stands.
+The base revision at 1.30 ns is signed off: run signoff-release gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF on the layout of run routed-release, which `make final` built from an empty `build/` with the RTL of commit e9dbdfe and the flow of commit 5808f5e. The project's own checks passed on the same database (place check, target check, scan shift simulation, four-state reset simulation). The pending list holds one row, the hold-buffer count, which is an aim of the implementation plan and not a sign-off limit. The ECO revision at 1.25 ns is built from this base by one ECO round and signed off too; its figures are under ECO revision.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1ff6269, the RTL of the routed runs; no RTL file has changed since. From here on an RTL change needs a reason from a report, a review finding or a failing test. The outline is fixed with it: core 331.020 x 88.020 um from (1.080, 2.160) um, die 333.180 x 92.340 um, derived from 60,740 synthesized cells of 9,760.3 um2 counted with scan flops, at 51.99% of the 18,773.4 um2 that the 12 macros and their halos leave free (implementation plan, RTL freeze).
+The RTL was frozen at commit 1ff6269 and has changed once since, at commit e9dbdfe. The testbench's core reset sweep showed at a 1.25 ns core period that a read caught by a core reset could end OKAY with 0, because the core cleared its read response while the AHB slave could still take it. The response registers now have no reset. Any further RTL change needs a reason from a report, a review finding or a failing test.
+
+The floorplan script derives the outline from the synthesized area at 52% of the free area (implementation plan, RTL freeze). With the RTL of commit e9dbdfe (60,576 cells, 9,742.0 um2 with scan flops) it gives a core of 330.588 x 88.020 um from (1.080, 2.160) um and a die of 332.748 x 92.340 um (30,726 um2), 0.432 um narrower than the 333.180 x 92.340 um of the freeze. The die stays within its limit of 30,766 um2. The outline is not pinned in the flow, which is listed as a weakness below.
 
 ## Targets and results
 
-Figures of the base revision come from run routed-repair (the flow of commit 483dea4 and the slew swap of commit b858864, on the placement, tree and routing of run routed-shared-bay, flow of commit 3f6301c) and from its sign-off run signoff-repair with the constraints of commit 622098a, all with the RTL of commit 1ff6269, unless a row says otherwise. The engine is flat, so the sign-off command's timing is its flat timing.
+Figures of the base revision come from run routed-release and its sign-off run signoff-release (both on the flow of commit 5808f5e and the RTL of commit e9dbdfe), and from the target check of commit cd452b1 on the same database, unless a row says otherwise. The engine is flat, so the sign-off command's timing is its flat timing. Figures of the ECO revision are under ECO revision.
 
 | Target | Requirement | Result | Run or source |
 |---|---|---|---|
-| Core clock | 1.30 ns (base), 1.25 ns (ECO) | base: setup WNS in `func` +93.6 ps SS, +202.3 ps TT, +224.2 ps FF; in `shift` +4,865.7, +4,885.9, +4,898.2 ps; TNS 0 | signoff-repair |
-| Hold | met at every corner, both modes | +23.3 ps SS, +15.0 ps TT, +2.6 ps FF, TNS 0, alike in `func` and `shift` | signoff-repair |
-| Fabric clock | 2.0 ns | met in `func` (within the setup WNS above) | signoff-repair |
-| Endpoints under 50 ps of setup slack (DR8) | under 5% of instances | none (target check: 0 of 17,216) | target check on routed-repair |
-| Port skew (DR9) | within 5% of the period (65 ps; 62.5 ps for the ECO) | core_clk 47.7 ps SS, 35.9 ps TT, 28.8 ps FF; ahb_hclk 1.8, 1.5, 1.4 ps; no port register over | signoff-repair |
-| Clock-pin slew | 60 ps at TT | 54.4 ps, no pin over | signoff-repair |
-| Clock insertion and skew | recorded | core_clk 320.3 ps mean, skew 116.1 ps (slow); 186.3 ps, 66.8 ps (fast); ahb_hclk 63.2 and 36.3 ps, skew 1.2 and 0.7 ps | target check on routed-repair |
-| Hold buffers | under a third of the flops (aim) | 6,522 on 15,193 flops (42.9%): 2,077 on scan links, 320 on D pins, 139 on macro inputs, 3,986 ahead of data logic (open) | `make hold-buffers` on routed-repair |
-| Cells | about 50,000 as placed | 60,740 after synthesis, 60,811 placed, 71,707 routed without fill and taps | routed-repair |
+| Core clock | 1.30 ns (base), 1.25 ns (ECO) | base: setup WNS in `func` +42.1 ps SS, +201.0 ps TT, +223.4 ps FF; in `shift` +4,865.2, +4,885.7, +4,898.2 ps; TNS 0 | signoff-release |
+| Hold | met at every corner, both modes | +19.9 ps SS, +12.4 ps TT, +2.7 ps FF, TNS 0, alike in `func` and `shift` | signoff-release |
+| Fabric clock | 2.0 ns | met in `func` (within the setup WNS above) | signoff-release |
+| Endpoints under 50 ps of setup slack (DR8) | under 5% of instances | 2 of 17,216 endpoints (0.00% of 70,685 cells) | target check on routed-release |
+| Port skew (DR9) | within 5% of the period (65 ps; 62.5 ps for the ECO) | core_clk 43.6 ps SS, 35.4 ps TT, 29.6 ps FF; ahb_hclk 1.5, 1.2, 1.0 ps; no port register over | signoff-release |
+| Clock-pin slew | 60 ps at TT | 51.9 ps, no pin over | signoff-release |
+| Clock insertion and skew | recorded | core_clk 471.5 ps mean, skew 205.8 ps over all sinks (slow); 280.4 ps, 136.3 ps (fast); ahb_hclk 75.6 and 43.1 ps, skew 2.6 and 1.9 ps; sign-off: core_clk port registers at 441.0 ps mean (SS), clock skew 149.6 ps | target check on routed-release, signoff-release |
+| Hold buffers | under a third of the flops (aim) | 5,997 on 15,193 flops (39.5%): 2,103 on scan links, 239 on D pins, 79 on macro inputs, 3,576 ahead of data logic (open) | `make hold-buffers` on routed-release |
+| Cells | about 50,000 as placed | 60,576 after synthesis, 60,599 placed, 70,685 routed without fill and taps | routed-release |
 | Lanes | 2 to 4 | 2 | implementation plan, Lane count |
 | Pass over 1,024 T-CONTs | 1,024 cycles (512 for four lanes, scaled to two) | 1,024 cycles | bench, workload run |
 | Report to merged credit | at most 11 cycles | 3 cycles | bench, lead run |
-| SLVT share | at most 35% (base plan 25%) | 3.9% routed | target check on routed-repair |
-| Starting utilization | 52% of the free area | 51.99% | place check, routed-shared-bay |
-| Outline aspect | about 4 | 3.76 (331.02 x 88.02 um core); die area 30,766 um2 against at most 30,766 | place check, signoff-repair |
-| Scan | 16 chains within 10% | 16 chains of 949 and 950 flops, 4 lockup latches, all shifted in simulation | scan shift simulation and place check on routed-repair |
+| SLVT share | at most 35% (base plan 25%) | 4.4% routed | target check on routed-release |
+| Starting utilization | 52% of the free area | 52.00% | floorplan step, routed-release |
+| Outline aspect | about 4 | 3.76 (330.588 x 88.020 um core); die area 30,726 um2 against at most 30,766 | place check and signoff-release |
+| Scan | 16 chains within 10% | 16 chains of 949 and 950 flops, 4 lockup latches, all shifted in simulation | scan shift simulation and place check on routed-release |
 | Reset | no control output unknown after reset (DR12) | passes | four-state simulation |
-| Macro pins facing their logic | every macro | 12 of 12 | place check, routed-repair |
-| Coverage | 90% of lines and branches, in CI | 99.65% of lines, 98.81% of branches | signoff-repair |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3%, control 90.0% | signoff-repair |
-| IR drop | at most 3% per rail | 2.14% VDD, 2.19% VSS (15.4 mV) | signoff-repair |
-| Power | reported | 98.40 mW in `func` at TT (macros 90.97) | signoff-repair |
-| DRC | no class of error beyond a stock block's | no judged marker in the 68 of 340 windows that the deck ran; 0 router violations | signoff-repair |
-| LVS | clean | clean | signoff-repair |
-| Electrical | Liberty's slew and capacitance limits | met | signoff-repair |
-| Hand-off views | LEF pins and edges, port timing of the models | view check passed, 32 items (14 not judged, listed in its report) | `make view-check` on routed-repair |
+| Macro pins facing their logic | every macro | 12 of 12 | place check, routed-release |
+| Coverage | 90% of lines and branches, in CI | 99.65% of lines, 98.81% of branches | signoff-release |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), control 20 of 20 (100%) | signoff-release |
+| IR drop | at most 3% per rail | 2.14% VDD, 2.20% VSS (15.4 mV) | signoff-release |
+| Power | reported | 98.29 mW in `func` at TT (macros 90.97) | signoff-release |
+| DRC | no class of error beyond a stock block's | no judged marker in the 68 of 340 windows that the deck ran; 0 router violations | signoff-release |
+| LVS | clean | clean | signoff-release |
+| Electrical | Liberty's slew and capacitance limits | met (worst slew 0.289 ns at SS) | signoff-release |
+| Hand-off views | LEF pins and edges, port timing of the models | view check passed, 32 items (14 not judged, listed in its report) | `make view-check` on routed-release |
 
-`signoff/pending` holds only the hold-buffer row, which sign-off does not judge. ASAP7 has no antenna rules, so the antenna check has nothing to judge.
+The two surviving mutants change no output. Mutant 5 holds the clock gate of counter 0 open, and the counter then loads its own value, since it adds nothing. Mutant 28 writes a stale row of builder 1's map buffer at a moment when that row is never read, because the buffer never fills all 24 rows. `signoff/pending` holds only the hold-buffer row, which sign-off does not judge. ASAP7 has no antenna rules, so the antenna check has nothing to judge.
+
+## ECO revision
+
+The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run signoff/dba_engine_eco.toml`) gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF on the layout of run eco-release, one ECO round (`make eco`, the ECO scripts of commits caaac8b and 5808f5e) on the repaired base of run routed-release. The own checks passed on its database at 1.25 ns, and the views of both revisions passed the view check.
+
+| ECO figure | Requirement | Result | Run |
+|---|---|---|---|
+| Instances touched | at most 5% of the start database's, fill and taps not counted | 33 of 70,697 (0.05%): 31 added (20 slew buffers, 11 hold buffers), 2 resized, 0 removed, 0 moved | eco-release |
+| Setup WNS in `func` at 1.25 ns | met at SS, TT and FF | +53.5 ps SS, +150.9 ps TT, +173.4 ps FF; `shift` +4,865.2, +4,885.7, +4,898.2 ps; TNS 0 | signoff-eco-release |
+| Hold WNS | met at every corner, both modes | +19.4 ps SS, +14.0 ps TT, +7.9 ps FF, TNS 0, alike in `func` and `shift` | signoff-eco-release |
+| Port skew | within 62.5 ps at each corner | core_clk 44.0 ps SS, 35.7 ps TT, 29.9 ps FF; ahb_hclk 1.5, 1.1, 1.0 ps | signoff-eco-release |
+| SLVT share | at most 35% | 4.5% (3,151 of 70,716 cells) | target check on eco-release |
+| Endpoints under 50 ps of setup slack at 1.25 ns | under 5% of instances | 0 of 17,216 | target check on eco-release |
+| Frozen against the base | logic, pins, pin order, outline, clock tree, V7 to M9 | 0 changes in each | signoff-eco-release |
+| Equivalence with the RTL | proved | `equiv` and `rtl` passed; 52 of 48,807 compare points rest on 64 random runs of 20,000 cycles, not on a proof (53 in the base) | eco-release-equiv (`make eco-equiv`), signoff-eco-release |
+| Electrical, clock-pin slew, IR, LVS, DRC | as for the base | met; slew 0.291 ns worst at SS; clock pins 52.2 ps at TT; IR 2.19% VDD, 2.24% VSS; 0 router violations; LVS clean; no judged DRC marker in 68 of 340 windows | signoff-eco-release |
+| Power | reported | 100.21 mW in `func` at TT at 1.25 ns (macros 92.62) | signoff-eco-release |
+| Hand-off views | LEF pins and edges, port timing of the models | view check passed, 32 items (14 not judged) | `make view-check FLOW_VARIANT=eco` on eco-release |
 
 ## Open items
 
-- Hold buffers at 42.9% of the flop count, over the plan's aim of a third.
-- The ECO revision at 1.25 ns (run eco-timing, this commit's flow): one round from the base's repaired database (`5_4_route_repair.odb`) routed to 0 violations; it touched 38 of 71,719 cells (0.05%: 32 added, 6 resized, 1 moved), its netlist passed `equiv` and `rtl` against the RTL, and its sign-off (`signoff run signoff/dba_engine_eco.toml`, run signoff-eco) passed slack in both modes at every corner at 1.25 ns (the flow's routed figures: setup +63.0 ps SS, +174.2 ps FF; hold +23.4 ps SS, +6.4 ps FF), clocks, routing, DRC and IR (24 checks passed; SIGNOFF FAIL), and the own checks passed on its database (place check, target check at 1.25 ns, scan shift simulation, reset simulation), but it failed: electrical, 4 data pins over 0.32 ns at SS up to 0.344 ns, behind long-wire buffers that the round's slew repair added after freeing the HB delay cells for hold (the cause; the fix is to free them only for the hold repair, or a slew swap stage on the round); and bench and gatesim, whose `resets` test at the ECO's 1.25 ns core period reads 00000000 across the core reset where it expects 00007534 or the reset value (not yet analysed), with coverage, mutants and record failing behind the bench. The ECO views, view check, own checks and the release are not done.
-- Weaknesses: the post-route repair's session does not set the flow's list of barred cells, so its slew repair buffered two long wires with HB1xp67 delay cells, which the slew swap then made SLVT; the Liberty models leave OCV derates and output hold out (view check report); sign-off's DRC ran 68 of 340 windows; the post-route repair and the ECO round route every signal net again (about 2 hours each with 11 threads when the machine is shared), since the router did not converge when given only the changed nets.
-- No release yet: `signoff run --release` has not been run on either configuration.
+- Hold buffers at 39.5% of the flop count, over the plan's aim of a third.
+- Weaknesses: the floorplan script sizes the outline from the synthesized area, so an RTL change moves it (0.432 um narrower with the RTL of commit e9dbdfe) where it should be pinned; the post-route repair's hold step spends setup slack down to zero and took the base's setup WNS at SS from +134.8 ps to +42.1 ps through HB4xp67 cells on the worst path; the Liberty models leave OCV derates and output hold out (view check report); sign-off's DRC ran 68 of 340 windows; the post-route repair and the ECO round route every signal net again (about 80 minutes each with 14 threads), since the router did not converge when given only the changed nets; the target check timed parasitics annotated straight after extraction until commit cd452b1, so the insertion delay, skew and margin figures of records before run routed-release are low.
+- Release 1.0 is made: `signoff run --release` gave SIGNOFF PASS on both configurations from clean clones beside the locked limits, on the same databases as the record runs. The base (`signoff/dba_engine.toml`, clone of commit c9524c2, run release-base) passed 29 checks, with the lock and the record, and its own checks passed again. The ECO revision (`signoff/dba_engine_eco.toml`, clone of commit f32fc9f, run release-eco) passed 30 checks. The deliverables and how to rebuild them are in the release note (`doc/release.rst`). Neither release run rebuilt the flow: each clone's `build/` pointed at the databases that `make final` and `make eco` had built from an empty `build/` with the same flow inputs.
 
 ## Layout of the repository
 
@@ -66,7 +85,7 @@ Figures of the base revision come from run routed-repair (the flow of commit 483
 | `eco/` | ECO rounds at 1.25 ns on the base's routed database and their make rules |
 | `tests/` | bad inputs that the project's own checks must reject |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | implementation plan, interface specification, design review, integration notes |
+| `doc/` | implementation plan, interface specification, design review, integration notes, release note |
 | `runs/` | run records and pictures |
 
 ## Tools
