@@ -164,8 +164,8 @@ Every sign-off check of both revisions passes, and ``signoff/pending`` holds one
 
 These weaknesses stay at release 1.0. The integration notes give what each means at the top level (DBA engine integration notes, Open items and known weaknesses).
 
-- The outline follows the synthesized area, and the RTL of commit e9dbdfe made the die 0.432 um narrower than at the RTL freeze.
+- The outline follows the synthesized area, and the RTL of commit e9dbdfe made the die 0.432 um narrower than at the RTL freeze. A flow with the outline of the freeze pinned was run to the clock tree only (run trial-pinned-outline) and is not part of the release.
 - The base's setup slack at SS is +42.1 ps, because the post-route repair's hold buffers sit on its worst path.
 - The equivalence check against the RTL leaves 53 (base) and 52 (ECO) of 48,807 compare points to random simulation.
 - Sign-off's DRC runs 68 of the 340 windows, and the memories are placeholders with empty GDS cells.
-- The post-route repair and the ECO round route every signal net again, which takes about 80 minutes each.
+- The post-route repair and the ECO round route every signal net again, which takes about 80 minutes each. Routing only the changed nets beside the kept wires did not converge within two passes (run eco-changed-nets).
