@@ -1,7 +1,7 @@
 Trial with the outline pinned at the freeze
 ===========================================
 
-The release flow sizes the core from the synthesized area at 52% of the free area, so the RTL of commit e9dbdfe gives a die of 332.748 x 92.340 um, 0.432 um narrower than the 333.180 x 92.340 um of the RTL freeze. This trial pinned the core width at 331.020 um in the floorplan script, which keeps the outline of the freeze and gives 51.89% of the free area on the current netlist. The script fails when a pinned width is off the site grid or more than 1 point from the utilization target. The flow ran to the clock tree and its hold repair with 6 threads (flow variant ``base`` in a build folder of its own). It is compared with the clock-tree stage of the rebuild of commit 697a717 from an empty build (8 threads), which gave the same figures as run routed-release.
+The release flow sizes the core from the synthesized area at 52% of the free area, so the RTL of commit e9dbdfe gives a die of 332.748 x 92.340 um, 0.432 um narrower than the 333.180 x 92.340 um of the RTL freeze. This trial pinned the core width at 331.020 um in the floorplan script, which keeps the outline of the freeze and gives 51.89% of the free area on the current netlist. The script fails when a pinned width is off the site grid or more than 1 point from the utilization target. The flow ran to the clock tree and its hold repair with 6 threads (flow variant ``base`` in a build folder of its own). It is compared with the clock-tree stage of run rebuild-release, which built commit 697a717 from an empty build with 8 threads and gave the same figures there as run routed-release.
 
 .. list-table::
    :header-rows: 1

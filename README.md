@@ -69,7 +69,7 @@ The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run
 
 - Hold buffers at 39.5% of the flop count, over the plan's aim of a third.
 - Weaknesses: the floorplan script sizes the outline from the synthesized area, so an RTL change moves it (0.432 um narrower with the RTL of commit e9dbdfe) where it should be pinned, and a flow with the outline of the freeze pinned, run to the clock tree only, placed 5,115 hold buffers there against 4,873 (run trial-pinned-outline); the post-route repair's hold step spends setup slack down to zero and took the base's setup WNS at SS from +134.8 ps to +42.1 ps through HB4xp67 cells on the worst path; the Liberty models leave OCV derates and output hold out (view check report); sign-off's DRC ran 68 of 340 windows; the post-route repair and the ECO round route every signal net again (about 80 minutes each with 14 threads), since the router, given only the 62 changed nets of the ECO round beside the kept wires, still passed over the whole die and left 2,048 violations after its first pass and about 1,900 when it was stopped in the second (run eco-changed-nets); the target check timed parasitics annotated straight after extraction until commit cd452b1, so the insertion delay, skew and margin figures of records before run routed-release are low.
-- Release 1.0 is made: `signoff run --release` gave SIGNOFF PASS on both configurations from clean clones beside the locked limits, on the same databases as the record runs. The base (`signoff/dba_engine.toml`, clone of commit c9524c2, run release-base) passed 29 checks, with the lock and the record, and its own checks passed again. The ECO revision (`signoff/dba_engine_eco.toml`, clone of commit f32fc9f, run release-eco) passed 30 checks. The deliverables and how to rebuild them are in the release note (`doc/release.rst`). Neither release run rebuilt the flow: each clone's `build/` pointed at the databases that `make final` and `make eco` had built from an empty `build/` with the same flow inputs.
+- Release 1.0 is made: `signoff run --release` gave SIGNOFF PASS on both configurations from clean clones beside the locked limits, on the same databases as the record runs. The base (`signoff/dba_engine.toml`, clone of commit c9524c2, run release-base) passed 29 checks, with the lock and the record, and its own checks passed again. The ECO revision (`signoff/dba_engine_eco.toml`, clone of commit f32fc9f, run release-eco) passed 30 checks. The deliverables and how to rebuild them are in the release note (`doc/release.rst`). Neither release run rebuilt the flow: each clone's `build/` pointed at the databases that `make final` and `make eco` had built from an empty `build/` with the same flow inputs. A second build of the base from an empty `build/` at commit 697a717 (run rebuild-release) gave the same figures at every stage up to the post-route repair, where it was stopped, so its slew swap, final stage and sign-off were not repeated.
 
 ## Layout of the repository
 
