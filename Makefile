@@ -44,7 +44,7 @@ GPL_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/place.mk flow/scan_stitch.t
 PLACE_HASH := $(call chain_hash,$(GPL_HASH),flow/resize_pre.tcl flow/fence_release.tcl flow/scan_enable_tree.tcl \
   flow/place_post.tcl)
 CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_probe.tcl \
-  flow/clock_leaves.tcl flow/clock_gates.tcl flow/scan_reorder.tcl)
+  flow/clock_gates.tcl flow/scan_reorder.tcl)
 GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH) detail,)
 REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl)

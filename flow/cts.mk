@@ -13,3 +13,17 @@ export POST_CTS_TCL = $(DBA_FLOW)/cts_post.tcl
 # limit of 60 ps (run signoff-routed-two-lanes). The main tree chose 20 sinks within 50 um itself.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
+
+# One tree from each clock port, with the clock gates as sinks beside the free registers. Each gate
+# drives its registers directly (flow/clock_gates.tcl), so the builder gives the gated nets no tree
+# and no insertion delay of their own. Left to itself it built a second tree for the 262 gates and
+# delayed the free registers' tree by four buffers, about 100 ps at SS, to meet the gated trees
+# (release 1.0, clock tree log). The flags repeat the settings above.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list {$(CTS_BUF_LIST)} -clk_nets {core_clk ahb_hclk}
+
+# Clock gates are cloned into groups of at most 20 registers within 30 um, like the leaves
+# (flow/clock_gates.tcl).
+export DBA_GATE_SPAN = 30
+export DBA_GATE_REGISTERS = 20
