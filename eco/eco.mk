@@ -3,8 +3,9 @@
 # Rounds and margins
 ECO_PERIOD_PS ?= 1250
 ECO_SETUP_MARGIN ?= 50
-# Hold is the base's at 1.25 ns, since no hold budget follows the period. The base's repair leaves its
-# endpoints just above its own 10 ps margin, so a wider margin here would buffer most of them again.
+# Hold is the base's at 1.25 ns, since no hold budget follows the period. The round lowers this margin
+# to the base's own hold WNS at the fast corner where that is smaller (eco/repair.tcl), so that it
+# never buffers the base's endpoints again.
 ECO_HOLD_MARGIN ?= 8
 ECO_CAP_MARGIN ?= 10
 

@@ -150,9 +150,11 @@ puts "Route repair: $upsized clock drivers upsized, $moved moved"
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
 
-# Repair hold at both corners with the hold cells freed
+# Repair hold at both corners with the hold cells freed. A hold cell may not take a path below 60 ps
+# of setup slack at 1.30 ns: with no setup margin, this step put HB4xp67 cells on the common part of
+# the worst path and took setup WNS at SS from +134.8 to +42.1 ps (run routed-release).
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(DBA_REPAIR_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(DBA_REPAIR_HOLD_MARGIN) -setup_margin 60 -verbose
 repair_timing -setup -setup_margin 20 -verbose
 
 # Legalize the new and resized cells, then unlock the rest
