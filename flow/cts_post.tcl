@@ -97,12 +97,12 @@ foreach entry $::macro_clocks {
 # to within 10 ps of their clock's mean and the port registers to within 25 ps of theirs
 drive_free_registers $block core_clk $::env(DBA_GATE_SPAN) $::env(DBA_GATE_REGISTERS)
 detailed_placement
-size_clock_buffers $block 50.0 35.0
+size_clock_buffers $block 50.0 25.0
 balance_clock_leaves $block 10.0 2
 balance_clock_leaves $block 10.0 2
 feed_clock_gates $block 10.0 3 2
 detailed_placement
-size_clock_buffers $block 50.0 35.0
+size_clock_buffers $block 50.0 25.0
 estimate_parasitics -placement
 balance_port_registers $block $::port_registers 25.0
 

@@ -89,13 +89,15 @@ proc slow_clock_pins {limit macro_limit} {
   return $nets
 }
 
-# Each clock net with such pins gets its driver one size larger and, where the driver stands more
-# than 10 um from the middle of its sink pins, moved there. The nets of the routed tree that broke the
-# limit were wire-bound: clknet_leaf_89_core_clk_regs (9 of the 10 register pins over 60 ps at the
-# typical corner) has its BUFx8 at one end of 19 sinks spread over 86 um, and upsizing the drivers
-# alone left the slew within 6 % of where it was (this stage's first trial).
+# Each clock net with such pins gets its driver, a buffer or a clock gate, one size larger and, where
+# the driver stands more than 10 um from the middle of its sink pins, moved there. The nets of the
+# routed tree that broke the limit were wire-bound: clknet_leaf_89_core_clk_regs (9 of the 10
+# register pins over 60 ps at the typical corner) has its BUFx8 at one end of 19 sinks spread over
+# 86 um, and upsizing the drivers alone left the slew within 6 % of where it was (this stage's first
+# trial).
 set larger {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set dbu [$block getDbUnitsPerMicron]
 set slow [slow_clock_pins 85.0 50.0]
 puts "Route repair: [dict size $slow] clock nets with register pins over 85 ps (macros 50 ps) at the slow corner"
