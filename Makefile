@@ -54,7 +54,7 @@ FINAL_HASH := $(call chain_hash,$(SWAP_HASH),flow/final.mk flow/final_pre.tcl)
 # A stamp is stale when its database is gone
 stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
 
-.PHONY: all synth floorplan gpl place hold-buffers footprint-lef footprint-check footprint-cases route-repair slew-swap place-check check-cases flow-checks early bench ci \
+.PHONY: all synth floorplan gpl place hold-buffers clock-power clock-power-cases gate-activity footprint-lef footprint-check footprint-cases route-repair slew-swap place-check check-cases flow-checks early bench ci \
   cts grt route final gds target-check signoff-base xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
 
 all: place
@@ -218,6 +218,19 @@ signoff-base: final
 
 clean-flow:
 	rm -rf $(WORK)
+
+# Clock-network power of the workload, estimated on a database before or after routing from the
+# gates' enable duty (signoff/gate_activity.csv, written by make gate-activity)
+CLOCK_POWER_DB ?= $(RESULTS)/4_cts.odb
+clock-power:
+	DBA_DB=$(CLOCK_POWER_DB) DBA_ACTIVITY=signoff/gate_activity.csv $(OPENROAD) -exit -no_splash \
+	  scripts/clock_power.tcl | tee $(REPORTS)/clock_power.txt
+
+clock-power-cases:
+	CLOCK_POWER_CASES=$(WORK)/clock_power_cases scripts/clock_power_cases.sh $(CLOCK_POWER_DB)
+
+gate-activity:
+	python3 scripts/gate_activity.py
 
 # Hold buffers by endpoint class in a database after the tree: HOLD_DB=... picks another one
 HOLD_DB ?= $(RESULTS)/6_final.odb
