@@ -167,6 +167,83 @@ proc delay_clock_pin {block pin count} {
 }
 set ::clock_delay_count 0
 
+# Gives each clock gate whose registers spread beyond one leaf a leaf buffer for each group of its
+# registers, so that the gate drives a small tree of its own that switches only while it is open.
+# Returns the gates that got leaves.
+proc build_gate_leaves {block limit_um count} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($limit_um * $dbu)}]
+  set gates {}
+  set added 0
+  foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+      continue
+    }
+    set pins [gate_register_pins $gate]
+    if {![llength $pins]} {
+      continue
+    }
+    set groups [gate_groups $pins $limit $count]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    foreach group $groups {
+      set master [[ord::get_db] findMaster [expr {[llength $group] > 8 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]]
+      set xs [lsort -integer [lmap pin $group {lindex $pin 1}]]
+      set ys [lsort -integer [lmap pin $group {lindex $pin 2}]]
+      set buffer [odb::dbInst_create $block $master "clkbuf_gated_$added"]
+      set output [odb::dbNet_create $block "clknet_gated_$added"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr {[lindex $xs [expr {[llength $xs] / 2}]] - [$master getWidth] / 2}] \
+        [expr {[lindex $ys [expr {[llength $ys] / 2}]] - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      incr added
+    }
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    lappend gates $gate
+  }
+  puts "Clock gates: [llength $gates] gates drive $added leaf buffers of their own"
+  return $gates
+}
+
+# Feeds each gate that drives leaf buffers one level up its branch of the tree, from the net above
+# the tree leaf that the builder hung it on, so that its registers sit two cells below that net, as
+# the free registers do behind the tree leaf and their own buffer. At most a few gates join one net.
+proc lift_clock_gates {block gates per_net} {
+  set lifted 0
+  set kept 0
+  set taken [dict create]
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver eq "NULL" || [string match "*dbBTerm*" $driver] || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      incr kept
+      continue
+    }
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+    set upper [net_driver $upper_net]
+    if {$upper eq "NULL" || [string match "*dbBTerm*" $upper] ||
+        ([dict exists $taken $upper_net] && [dict get $taken $upper_net] >= $per_net)} {
+      incr kept
+      continue
+    }
+    dict incr taken $upper_net
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    incr lifted
+  }
+  puts "Clock gates: $lifted gates fed one level up the tree, $kept left on their leaf"
+}
+
 # Puts the free registers of each leaf of the tree behind a buffer of their own, in groups like the
 # gates' groups, so that every register sits one cell below the tree's leaves: a clock gate or such a
 # buffer. The buffer's delay stands for the gate's, and the gated and free registers then meet without
@@ -227,12 +304,11 @@ proc drive_free_registers {block clock limit_um count} {
 }
 
 # Sizes every clock buffer, from the leaves up, to the smallest master whose output slew at the slow
-# corner on estimated wires is within the limit, which is tighter for buffers that drive other tree
-# buffers. The builder's buffers at the last branching level drove up to 36 sinks with 134 ps of
+# corner on estimated wires is within the limit. Buffers that drive other tree buffers are SLVT and
+# held to a tighter limit, since they carry every register's clock. The builder's buffers at the last branching level drove up to 36 sinks with 134 ps of
 # slew, and the leaves behind them took 128 ps.
 proc size_clock_buffers {block limit_ps trunk_limit_ps} {
-  set masters {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx24_ASAP7_75t_L}
+  set sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
   set depths [dict create]
   foreach inst [$block getInsts] {
     if {![regexp {^BUF} [[$inst getMaster] getName]]} {
@@ -267,22 +343,30 @@ proc size_clock_buffers {block limit_ps trunk_limit_ps} {
   foreach depth [lsort -integer -decreasing [dict keys $depths]] {
     foreach inst [dict get $depths $depth] {
       set name [$inst getName]
-      set index [lsearch $masters [[$inst getMaster] getName]]
+      set index [lsearch $sizes [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] {}]]
       if {$index < 0 || [regexp {^clkbuf_(delay|port)_} $name]} {
         continue
       }
+
+      # Buffers that drive other tree buffers are SLVT, to a tighter slew
       set limit $limit_ps
+      set flavour L
       foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [[$iterm getInst] getName]
         if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] &&
-            ![string match clkbuf_free_* [[$iterm getInst] getName]]} {
+            ![regexp {^clkbuf_(free|gated|delay)_} $load]} {
           set limit $trunk_limit_ps
+          set flavour SL
           break
         }
       }
+      if {[$inst getMaster] ne [[ord::get_db] findMaster [lindex $sizes $index]_ASAP7_75t_$flavour]} {
+        replace_cell $name [lindex $sizes $index]_ASAP7_75t_$flavour
+      }
       set slew [get_property [get_pins $name/Y] slew_max]
-      while {$slew > $limit && $index + 1 < [llength $masters]} {
+      while {$slew > $limit && $index + 1 < [llength $sizes]} {
         incr index
-        replace_cell $name [lindex $masters $index]
+        replace_cell $name [lindex $sizes $index]_ASAP7_75t_$flavour
         set slew [get_property [get_pins $name/Y] slew_max]
         incr resized
       }
@@ -437,6 +521,18 @@ proc balance_clock_leaves {block limit_ps per_net} {
     set input [expr {[regexp {^ICG} [[$gate getMaster] getName]] ? [$gate findITerm CLK] : [$gate findITerm A]}]
     set driver [net_driver [$input getNet]]
     if {$driver eq "NULL" || [string match "*dbBTerm*" $driver] || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set branch 0
+    foreach load [[$input getNet] getITerms] {
+      set name [[$load getInst] getName]
+      if {[$load isInputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]] &&
+          ![string match clkbuf_free_* $name] && ![string match clkbuf_delay_* $name]} {
+        set branch 1
+        break
+      }
+    }
+    if {$branch} {
       continue
     }
     dict lappend leaves [[$driver getInst] getName] $arrival

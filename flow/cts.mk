@@ -23,7 +23,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -buf_list {$(CTS_BUF_LIST)} -clk_nets {core_clk ahb_hclk}
 
-# Clock gates are cloned into groups of at most 20 registers within 30 um, like the leaves
-# (flow/clock_gates.tcl).
-export DBA_GATE_SPAN = 30
-export DBA_GATE_REGISTERS = 20
+# Clock gates are cloned where their registers spread over more than 60 um or number more than 64,
+# and each gate that spans more than one leaf of at most 20 registers within 30 um drives leaf buffers
+# of its own (flow/clock_gates.tcl). The free registers get leaves of the same size.
+export DBA_GATE_SPAN = 60
+export DBA_GATE_REGISTERS = 64
+export DBA_LEAF_SPAN = 30
+export DBA_LEAF_REGISTERS = 20

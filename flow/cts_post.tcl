@@ -95,14 +95,16 @@ foreach entry $::macro_clocks {
 
 # Free registers behind buffers of their own, clock buffers sized, then every leaf driver's registers
 # to within 10 ps of their clock's mean and the port registers to within 25 ps of theirs
-drive_free_registers $block core_clk $::env(DBA_GATE_SPAN) $::env(DBA_GATE_REGISTERS)
+set gates [build_gate_leaves $block $::env(DBA_LEAF_SPAN) $::env(DBA_LEAF_REGISTERS)]
+drive_free_registers $block core_clk $::env(DBA_LEAF_SPAN) $::env(DBA_LEAF_REGISTERS)
+lift_clock_gates $block $gates 8
 detailed_placement
-size_clock_buffers $block 50.0 25.0
-balance_clock_leaves $block 10.0 2
-balance_clock_leaves $block 10.0 2
-feed_clock_gates $block 10.0 3 2
+size_clock_buffers $block 50.0 35.0
+balance_clock_leaves $block 15.0 2
+balance_clock_leaves $block 15.0 2
+feed_clock_gates $block 20.0 3 2
 detailed_placement
-size_clock_buffers $block 50.0 25.0
+size_clock_buffers $block 50.0 35.0
 estimate_parasitics -placement
 balance_port_registers $block $::port_registers 25.0
 
