@@ -304,8 +304,9 @@ proc drive_free_registers {block clock limit_um count} {
 }
 
 # Sizes every clock buffer, from the leaves up, to the smallest master whose output slew at the slow
-# corner on estimated wires is within the limit. Buffers that drive other tree buffers are SLVT and
-# held to a tighter limit, since they carry every register's clock. The builder's buffers at the last branching level drove up to 36 sinks with 134 ps of
+# corner on estimated wires is within the limit, which is tighter for buffers that drive other tree
+# buffers. With SLVT buffers there the tree met the free registers 14 ps earlier at SS, but the fast
+# corner's arrivals drifted apart and global routing left 951 hold endpoints (trial J). The builder's buffers at the last branching level drove up to 36 sinks with 134 ps of
 # slew, and the leaves behind them took 128 ps.
 proc size_clock_buffers {block limit_ps trunk_limit_ps} {
   set sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
@@ -343,30 +344,25 @@ proc size_clock_buffers {block limit_ps trunk_limit_ps} {
   foreach depth [lsort -integer -decreasing [dict keys $depths]] {
     foreach inst [dict get $depths $depth] {
       set name [$inst getName]
-      set index [lsearch $sizes [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] {}]]
+      set index [lsearch $sizes [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {}]]
       if {$index < 0 || [regexp {^clkbuf_(delay|port)_} $name]} {
         continue
       }
 
-      # Buffers that drive other tree buffers are SLVT, to a tighter slew
+      # Buffers that drive other tree buffers to a tighter slew
       set limit $limit_ps
-      set flavour L
       foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         set load [[$iterm getInst] getName]
         if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] &&
             ![regexp {^clkbuf_(free|gated|delay)_} $load]} {
           set limit $trunk_limit_ps
-          set flavour SL
           break
         }
-      }
-      if {[$inst getMaster] ne [[ord::get_db] findMaster [lindex $sizes $index]_ASAP7_75t_$flavour]} {
-        replace_cell $name [lindex $sizes $index]_ASAP7_75t_$flavour
       }
       set slew [get_property [get_pins $name/Y] slew_max]
       while {$slew > $limit && $index + 1 < [llength $sizes]} {
         incr index
-        replace_cell $name [lindex $sizes $index]_ASAP7_75t_$flavour
+        replace_cell $name [lindex $sizes $index]_ASAP7_75t_L
         set slew [get_property [get_pins $name/Y] slew_max]
         incr resized
       }
