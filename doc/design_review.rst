@@ -147,3 +147,43 @@ The plan of the DBA engine was reviewed before design work by readers who had no
      - low
      - Pass control copies them at the pass start (Passes).
      - ``ahb``, which writes ``CAPACITY`` and ``NA_BUDGET`` halfway through a pass and checks that this pass keeps the copied values and the next pass uses the new ones.
+
+Release 1.1
+-----------
+
+The plan's section on release 1.1 was read again before the work, from the requirements, the plan and the records of release 1.0, for faults that would make 1.1 miss its aims or break what 1.0 delivered. Rows whose cover is still to come say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R11-1
+     - The post-route hold margin set to the flow-to-sign-off difference at FF, about 0 ps after the post-route stage, ends at about -5 to -7 ps at FF, because the post-route stage aimed at 10 ps and sign-off read +2.7 ps after the full re-route.
+     - high
+     - Each stage's margin comes from the loss between its own estimate and the routed figure. The post-route stage keeps 10 ps while it routes every net again. The cut is made at the clock tree, where the hold endpoints come from.
+     - run measure-1.0 (loss from the tree's estimate to the routed wires at FF, by endpoint kind); the table of margin, estimate and sign-off figure per stage for 1.1 is open until 1.1 is routed
+   * - R11-2
+     - The ECO round keeps its 8 ps hold margin while the base lands lower, so every base endpoint between the two is buffered again at 1.25 ns, spending setup slack and touched instances.
+     - high
+     - The round reads the base's hold WNS at the fast corner at its start and lowers its margin to it where that is smaller (``eco/repair.tcl``). The log states both.
+     - the ECO round's log and touched count on the 1.1 base (open until the 1.1 ECO round runs)
+   * - R11-3
+     - An own trunk from the west pin reopens DR9: gated registers arrive later than the free port registers, and delay chains ahead of gates push them later still, so port skew passes 62.5 ps.
+     - high
+     - The stock builder from the root stays. Gates are cloned into compact groups and become sinks of the one tree beside the free registers' own buffers, so every register is one cell below the tree's leaves. Delay cells go only where a leaf or driver stays more than 10 ps early.
+     - run cts-gate-clones (port registers after the tree at SS); port skew at SS, TT and FF at sign-off is open until 1.1 is routed
+   * - R11-4
+     - Lowering insertion moves the mean arrival that the top level balances the framers and burst receivers to (441.0 ps at SS in 1.0), which takes the difference out of the port budgets of a top closed on 1.0.
+     - medium
+     - The latency change is a hand-off change. The integration notes and the release note give 1.1's mean arrival at the port registers at SS and FF beside 1.0's.
+     - the integration notes' clock table for both releases (open until 1.1 is routed)
+   * - R11-5
+     - The plan's cause and figures for insertion did not match the records: gates were balanced to the mean of all registers, the 205.8 ps spread counts the 20 clock pins of the 12 macros, held about 100 ps early on purpose, and 90% of sinks lie within 75.7 ps.
+     - medium
+     - The cause is restated from the records, and 1.0's insertion and spread over register clock pins are measured with the script that measures 1.1 (``make target-check``).
+     - run measure-1.0
