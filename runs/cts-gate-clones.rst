@@ -207,6 +207,8 @@ After global routing and its repair, the last three trials compare with release 
      - 0 of 4,951
      - 0 of 4,064
 
+Trial K's 4,064 hold buffers after global routing (26.7% of the flops) are 1,529 on scan links, 163 on D pins, none on macro inputs and 2,372 ahead of data logic; the tree's repair placed 3,649 of them (1,380 on scan links, 124 on D pins, 2,145 ahead of logic) and the repair after global routing 415 (``make hold-buffers`` with the tree's database as the stage). Release 1.0 had 4,873 and 582 at the same stages, 2,008 of them on scan links and 79 on macro inputs. Trial K's cells number 66,904 after global routing against 70,141 in release 1.0, with 4.3% SLVT against 4.5%, and no endpoint under 50 ps of setup slack at SS on placement estimates.
+
 After global routing, trial H's clock network has 1,094 clock gates and 178 free-register buffers, 208 tree buffers, 569 delay cells and the 20 macro clock buffers, 2,069 cells in all, against 262 gates, 2,767 tree buffers, 259 delay cells and 20 macro buffers, 3,308 in all, in release 1.0. Its ``core_clk`` port registers lie within 25 ps of their mean after the tree (404.2 ps). The scan links grew from 59.7 mm to 68.1 mm with the leaves in clock order. The macros stay about 80 ps ahead of the registers, on purpose.
 
 Clock power
