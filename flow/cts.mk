@@ -14,9 +14,9 @@ export POST_CTS_TCL = $(DBA_FLOW)/cts_post.tcl
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 
-# One tree from each clock port, with the clock gates as sinks beside the free registers. Each gate
-# drives its registers directly (flow/clock_gates.tcl), so the builder gives the gated nets no tree
-# and no insertion delay of their own. Left to itself it built a second tree for the 262 gates and
+# One tree from each clock port, with the clock gates as sinks beside the free registers. The gated
+# nets get no tree and no insertion delay from the builder, since the project's script gives each
+# gate its leaf buffers after the tree (flow/clock_gates.tcl). Left to itself it built a second tree for the 262 gates and
 # delayed the free registers' tree by four buffers, about 100 ps at SS, to meet the gated trees
 # (release 1.0, clock tree log). The flags repeat the settings above.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \

@@ -93,8 +93,9 @@ foreach entry $::macro_clocks {
   incr index
 }
 
-# Free registers behind buffers of their own, clock buffers sized, then every leaf driver's registers
-# to within 10 ps of their clock's mean and the port registers to within 25 ps of theirs
+# Leaf buffers for the gates that span more than one leaf and for the free registers, those gates fed
+# a level up, clock buffers sized, then the tree's leaves to within 15 ps of their clock's mean, the
+# leaf drivers to within 20 ps and the port registers to within 25 ps of theirs
 set gates [build_gate_leaves $block $::env(DBA_LEAF_SPAN) $::env(DBA_LEAF_REGISTERS)]
 drive_free_registers $block core_clk $::env(DBA_LEAF_SPAN) $::env(DBA_LEAF_REGISTERS)
 lift_clock_gates $block $gates 8

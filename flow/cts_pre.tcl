@@ -104,8 +104,8 @@ puts "Clock preparation: [llength $::macro_clocks] macro clock pins taken off th
 
 # Clone the clock gates whose registers spread, and legalize. The builder gave each gate a tree of its
 # own at its own depth, and balancing those trees afterwards with delay buffers set the insertion of
-# every register (471.5 ps mean at SS in release 1.0). A gate that drives one compact group is a sink
-# beside the free registers' leaves instead.
+# every register (471.5 ps mean at SS in release 1.0). Here each gate is a sink of the one tree, and
+# gets leaf buffers of its own after the tree (cts_post.tcl).
 source $::env(DBA_FLOW)/clock_gates.tcl
 clone_clock_gates $block $::env(DBA_GATE_SPAN) $::env(DBA_GATE_REGISTERS)
 detailed_placement
