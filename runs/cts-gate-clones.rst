@@ -276,7 +276,7 @@ Clock power
      - 20, 0.297 mW
      - 20
 
-Trials J and K still draw about 1 mW more than release 1.0 on the workload's duties. In trial J most of it is the free registers' own buffers (0.882 mW), which carry every free register's clock pin one cell below the tree's leaves, and the 189 extra gates. This is open: the free registers could stay on the tree's leaves with those leaves delayed instead, which moves the balance into fewer cells.
+Trials J and K still draw about 1 mW more than release 1.0 on the workload's duties. In trial J most of it is the free registers' own buffers (0.882 mW), which carry every free register's clock pin one cell below the tree's leaves, and the 189 extra gates. A probe of trial K without the free registers' buffers (trial L: the call that makes them taken out of ``flow/cts_post.tcl`` for the one run, not landed) read 4.08 mW against trial K's 4.42 mW, so those buffers cost about 0.34 mW net, and the rest of the gap to release 1.0 lies in the gates and the tree. Trial L left the free registers at 360.6 ps and the gated ones at 428.8 ps mean at SS, so its hold misses before repair rose to 1,324 on D pins and 195 on macro inputs (3,981 endpoints, 3,672 buffers after the tree); it is a power probe, not a candidate. Closing the gap is open.
 
 The equivalence check of sign-off (``signoff run signoff/dba_engine.toml --only equiv``) passed on trial G's global-routing database with its cloned gates, in 42 s.
 
