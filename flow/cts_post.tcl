@@ -100,12 +100,12 @@ set gates [build_gate_leaves $block $::env(DBA_LEAF_SPAN) $::env(DBA_LEAF_REGIST
 drive_free_registers $block core_clk $::env(DBA_LEAF_SPAN) $::env(DBA_LEAF_REGISTERS)
 lift_clock_gates $block $gates 8
 detailed_placement
-size_clock_buffers $block 50.0 35.0
+size_clock_buffers $block 50.0 25.0
 balance_clock_leaves $block 15.0 2
 balance_clock_leaves $block 15.0 2
 feed_clock_gates $block 20.0 3 2
 detailed_placement
-size_clock_buffers $block 50.0 35.0
+size_clock_buffers $block 50.0 25.0
 estimate_parasitics -placement
 balance_port_registers $block $::port_registers 25.0
 
