@@ -200,7 +200,7 @@ After the tree the script edits and balances it in these steps:
 1. The buffer that the ``core_clk`` port drives moves next to the pin, with a BUFx16f halfway to the tree's root. The builder's repair had put it 90 um into the die, where the board's driver took 47 ps at SS to charge the wire.
 2. Each macro clock pin gets a BUFx4 of its own, driven from the first clock net up the tree whose arrival lies at least 100 ps before the register that shared the macro's net, so the macro captures no later than the registers that feed it launch. The macros' early clock is deliberate.
 3. A gate whose registers span more than one leaf of at most 20 registers within 30 um drives a leaf buffer for each such group (960 in all), and the free registers of each leaf of the tree go behind a buffer of their own in groups of the same size. A gate with leaf buffers is fed one level up from the tree leaf that the builder hung it on, at most eight onto one net, so that its registers sit two cells below that net as the free registers do, behind the tree's leaf and their own buffer.
-4. Every clock buffer is sized from the leaves up to the smallest master whose output slew at SS is within 50 ps, and within 35 ps for the buffers that drive other tree buffers, since they carry every register's clock. The tree stays LVT: with SLVT buffers above the leaves, the fast corner's arrivals drifted apart from the slow corner's balance and global routing found 951 hold endpoints (run cts-gate-clones, trial J).
+4. Every clock buffer is sized from the leaves up to the smallest master whose output slew at SS is within 50 ps, and within 25 ps for the buffers that drive other tree buffers, since they carry every register's clock. The tree stays LVT: with SLVT buffers above the leaves, the fast corner's arrivals drifted apart from the slow corner's balance and global routing found 951 hold endpoints (run cts-gate-clones, trial J).
 5. The registers under each leaf of the tree are brought to within 15 ps of their clock's mean, a late leaf by moving up its branch and an early one by BUFx2 cells ahead of it, and then each gate and free-register buffer to within 20 ps the same way, in three passes. The tree is sized again. The balance limits are wider than release 1.0's 10 ps because every delay cell here switches in every cycle.
 6. Port registers more than 25 ps from their clock's mean are moved up the tree or delayed the same way.
 

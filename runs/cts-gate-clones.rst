@@ -43,7 +43,9 @@ I. The workload keeps most gates closed (``make gate-activity``: mean duty 0.023
 
 J. At most eight gates onto one net, SLVT buffers sized to 35 ps where they drive other tree buffers, and balancing to 15 ps for the tree's leaves and 20 ps for the leaf drivers, to spend fewer delay cells on the ungated clock (commit 6c4e961).
 
-K. LVT buffers above the leaves again, sized to 35 ps. The SLVT buffers of trial J met the registers 14 ps earlier at SS, but their arrivals at FF drifted apart from the LVT leaves', and global routing then found 951 hold endpoints and left 10.6 ps of hold unrepaired. This is the candidate for release 1.1 (commit 72bc60d).
+K. LVT buffers above the leaves again, sized to 35 ps. The SLVT buffers of trial J met the registers 14 ps earlier at SS, but their arrivals at FF drifted apart from the LVT leaves', and global routing then found 951 hold endpoints and left 10.6 ps of hold unrepaired (commit 72bc60d).
+
+M. Trial K with the buffers above the leaves sized to 25 ps, as in trial H, still LVT. It ran with 6 threads, the others with 4. This is the candidate for release 1.1 (commit 2661a2b).
 
 Results
 -------
@@ -123,6 +125,12 @@ Results
      - 833, 522, 22
      - 3,537, 3,649
      - 414
+   * - M
+     - 392.3 / 410.7
+     - 390.1 to 433.9
+     - 1,060, 480, 37
+     - 3,581, 3,734
+     - 384
 
 After global routing and its repair, the last three trials compare with release 1.0 as follows. The target check read the global-routing databases on placement estimates, one corner a session.
 
@@ -136,6 +144,7 @@ After global routing and its repair, the last three trials compare with release 
      - H
      - J
      - K
+     - M
    * - Hold endpoints, hold buffers added
      - 472, 582
      - 328, 367
@@ -143,6 +152,7 @@ After global routing and its repair, the last three trials compare with release 
      - 357, 409
      - 951, 1,096
      - 322, 415
+     - 317, 359
    * - Hold buffers from the tree and global routing
      - 5,455
      - 4,546
@@ -150,6 +160,7 @@ After global routing and its repair, the last three trials compare with release 
      - 3,671
      - 4,951
      - 4,064
+     - 4,093
    * - Setup WNS at SS (global-route estimate)
      - +90.9 ps
      - +69.8 ps
@@ -157,6 +168,7 @@ After global routing and its repair, the last three trials compare with release 
      - +103.7 ps
      - +50.4 ps (hold -10.6 ps left)
      - +57.7 ps (hold +6.1 ps)
+     - +55.6 ps (hold +0.9 ps)
    * - Slew repair buffers
      - 165
      - 198
@@ -164,6 +176,7 @@ After global routing and its repair, the last three trials compare with release 
      - 247
      - not read (88 slew misses)
      - not read (93 slew misses)
+     - not read (86 slew misses)
    * - Wire length, overflow
      - 694,874 um, 0
      - 663,990 um, 0
@@ -171,6 +184,7 @@ After global routing and its repair, the last three trials compare with release 
      - 683,529 um, 0
      - 701,206 um, 0
      - 700,614 um, 0
+     - 697,327 um, 0
    * - Register clock pins at SS: mean, spread, 90% within
      - 494.3, 124.5, 58.6 ps
      - not read
@@ -178,6 +192,7 @@ After global routing and its repair, the last three trials compare with release 
      - 403.4, 82.4, 28.6 ps
      - 388.7, 182.6, 57.6 ps
      - 426.7, 119.6, 41.7 ps
+     - 410.2, 121.5, 42.4 ps
    * - Register clock pins at FF: mean, spread, 90% within
      - 293.1, 75.9, 35.8 ps
      - not read
@@ -185,11 +200,13 @@ After global routing and its repair, the last three trials compare with release 
      - 258.2, 60.3, 20.4 ps
      - 254.5, 117.9, 43.3 ps
      - 266.8, 91.0, 38.1 ps
+     - 262.6, 90.9, 36.6 ps
    * - Macro clock pins at SS: mean
      - 463.6 ps
      - not read
      - 338.1 ps
      - 322.9 ps
+     - not read
      - not read
      - not read
    * - Standard-cell area, clock cells
@@ -199,6 +216,7 @@ After global routing and its repair, the last three trials compare with release 
      - 10,675.7 um2, 2,069 cells (456.7 um2)
      - 10,637.5 um2, 2,222 cells (342.5 um2)
      - 10,564.8 um2, 2,182 cells (339.8 um2)
+     - 10,567.9 um2, 2,152 cells (338.9 um2)
    * - Hold cells on paths under 100 ps of setup slack at SS
      - 0 of 5,455
      - not read
@@ -206,6 +224,7 @@ After global routing and its repair, the last three trials compare with release 
      - 0 of 3,671
      - 0 of 4,951
      - 0 of 4,064
+     - 0 of 4,093
 
 Trial K's 4,064 hold buffers after global routing (26.7% of the flops) are 1,529 on scan links, 163 on D pins, none on macro inputs and 2,372 ahead of data logic; the tree's repair placed 3,649 of them (1,380 on scan links, 124 on D pins, 2,145 ahead of logic) and the repair after global routing 415 (``make hold-buffers`` with the tree's database as the stage). Release 1.0 had 4,873 and 582 at the same stages, 2,008 of them on scan links and 79 on macro inputs. Trial K's cells number 66,904 after global routing against 70,141 in release 1.0, with 4.3% SLVT against 4.5%, and no endpoint under 50 ps of setup slack at SS on placement estimates.
 
@@ -226,12 +245,14 @@ Clock power
      - I
      - J
      - K
+     - M
    * - Clock network, whole
      - 3.55 mW
      - 6.45 mW
      - 6.36 mW
      - 4.87 mW
      - 4.54 mW
+     - 4.42 mW
      - 4.42 mW
    * - Gates
      - 262, 0.147 mW
@@ -240,6 +261,7 @@ Clock power
      - 451
      - 451, 0.280 mW
      - 451
+     - 451
    * - Tree buffers outside the gates
      - 306, 2.046 mW
      - not read
@@ -247,12 +269,14 @@ Clock power
      - not read
      - 178, 1.929 mW
      - 178
+     - not read
    * - Free-register buffers
      - none
      - 178
      - 178
      - 159
      - 159, 0.882 mW
+     - 159
      - 159
    * - Buffers behind the gates
      - 2,461, 0.371 mW
@@ -261,6 +285,7 @@ Clock power
      - 960
      - 960, 0.142 mW
      - 960
+     - 960
    * - Delay cells
      - 259, 0.689 mW
      - 800
@@ -268,6 +293,7 @@ Clock power
      - 708
      - 454, 0.622 mW
      - 414
+     - 384
    * - Macro clock buffers
      - 20, 0.234 mW
      - 20
@@ -275,8 +301,9 @@ Clock power
      - 20
      - 20, 0.297 mW
      - 20
+     - 20
 
-Trials J and K still draw about 1 mW more than release 1.0 on the workload's duties. In trial J most of it is the free registers' own buffers (0.882 mW), which carry every free register's clock pin one cell below the tree's leaves, and the 189 extra gates. A probe of trial K without the free registers' buffers (trial L: the call that makes them taken out of ``flow/cts_post.tcl`` for the one run, not landed) read 4.08 mW against trial K's 4.42 mW, so those buffers cost about 0.34 mW net, and the rest of the gap to release 1.0 lies in the gates and the tree. Trial L left the free registers at 360.6 ps and the gated ones at 428.8 ps mean at SS, so its hold misses before repair rose to 1,324 on D pins and 195 on macro inputs (3,981 endpoints, 3,672 buffers after the tree); it is a power probe, not a candidate. Closing the gap is open.
+Trials J, K and M still draw about 1 mW more than release 1.0 on the workload's duties. In trial J most of it is the free registers' own buffers (0.882 mW), which carry every free register's clock pin one cell below the tree's leaves, and the 189 extra gates. A probe of trial K without the free registers' buffers (trial L: the call that makes them taken out of ``flow/cts_post.tcl`` for the one run, not landed) read 4.08 mW against trial K's 4.42 mW, so those buffers cost about 0.34 mW net, and the rest of the gap to release 1.0 lies in the gates and the tree. Trial L left the free registers at 360.6 ps and the gated ones at 428.8 ps mean at SS, so its hold misses before repair rose to 1,324 on D pins and 195 on macro inputs (3,981 endpoints, 3,672 buffers after the tree); it is a power probe, not a candidate. Closing the gap is open.
 
 The equivalence check of sign-off (``signoff run signoff/dba_engine.toml --only equiv``) passed on trial G's global-routing database with its cloned gates, in 42 s.
 

@@ -69,25 +69,25 @@ The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run
 
 ## Release 1.1
 
-Release 1.1 keeps the RTL of commit e9dbdfe, the testbench and reference model as locked, the locked limits, and the footprint of release 1.0 (pinned outline, pins, pin order and edge spans, checked by the footprint check). It rebuilds the clock tree of `core_clk` and the hold repair of both revisions. Run measure-1.0 measured release 1.0 with the scripts that measure 1.1, and run cts-gate-clones tried eleven clock trees on the placed database of release 1.0 and judged them after the tree and after global routing. No 1.1 tree has been routed in detail, so every 1.1 figure below is an estimate of the flow before detailed routing. The candidate in the flow at this commit is trial K (commit 72bc60d).
+Release 1.1 keeps the RTL of commit e9dbdfe, the testbench and reference model as locked, the locked limits, and the footprint of release 1.0 (pinned outline, pins, pin order and edge spans, checked by the footprint check). It rebuilds the clock tree of `core_clk` and the hold repair of both revisions. Run measure-1.0 measured release 1.0 with the scripts that measure 1.1, and run cts-gate-clones tried twelve clock trees on the placed database of release 1.0 and judged them after the tree and after global routing, with one more run as a power probe. No 1.1 tree has been routed in detail, so every 1.1 figure below is an estimate of the flow before detailed routing. The candidate in the flow at this commit is trial M (commit 2661a2b).
 
-| Figure | Release 1.0 (run measure-1.0) | Trial H | Trial K (the flow here) |
+| Figure | Release 1.0 (run measure-1.0) | Trial H | Trial M (the flow here) |
 |---|---|---|---|
-| Register clock pins at SS, mean (spread) | 471.6 ps (157.9 ps) routed; 494.3 ps (124.5 ps) after global routing | 403.4 ps (82.4 ps) after global routing | 426.7 ps (119.6 ps) after global routing |
-| Register clock pins at FF, mean (spread) | 280.4 ps (109.4 ps) routed; 293.1 ps (75.9 ps) after global routing | 258.2 ps (60.3 ps) | 266.8 ps (91.0 ps) |
+| Register clock pins at SS, mean (spread) | 471.6 ps (157.9 ps) routed; 494.3 ps (124.5 ps) after global routing | 403.4 ps (82.4 ps) after global routing | 410.2 ps (121.5 ps) after global routing |
+| Register clock pins at FF, mean (spread) | 280.4 ps (109.4 ps) routed; 293.1 ps (75.9 ps) after global routing | 258.2 ps (60.3 ps) | 262.6 ps (90.9 ps) |
 | Clock network on the workload's gate duties, after the tree | 3.55 mW (sign-off on the routed layout 3.52 mW of 98.289 mW) | 6.36 mW | 4.42 mW |
-| Clock gates, clock cells | 262, 3,308 cells of 540.5 um2 | 1,094, 2,069 cells of 456.7 um2 | 451, 2,182 cells of 339.8 um2 |
-| Hold buffers after the tree, after global routing | 4,873, 5,455 | 3,262, 3,671 | 3,649, 4,064 |
-| Setup WNS at SS after global routing | +90.9 ps | +103.7 ps | +57.7 ps |
-| Standard-cell area after global routing | 10,962.9 um2 | 10,675.7 um2 | 10,564.8 um2 |
+| Clock gates, clock cells | 262, 3,308 cells of 540.5 um2 | 1,094, 2,069 cells of 456.7 um2 | 451, 2,152 cells of 338.9 um2 |
+| Hold buffers after the tree, after global routing | 4,873, 5,455 | 3,262, 3,671 | 3,734, 4,093 |
+| Setup WNS at SS after global routing | +90.9 ps | +103.7 ps | +55.6 ps |
+| Standard-cell area after global routing | 10,962.9 um2 | 10,675.7 um2 | 10,567.9 um2 |
 
-Trial H cloned the gates into 1,094 leaf-sized groups and balanced every register to within 10 ps, which gave the lowest insertion and hold count, but it gated at the leaves and so drew 6.36 mW in its clock network on the workload, where most gates are closed. Trial K keeps 451 gates high in the tree, each with leaf buffers of its own, and brings the clock network to 4.42 mW, still above release 1.0's 3.55 mW by the same estimate. Its registers' mean arrival after global routing is 426.7 ps at SS; release 1.0's routed mean was 4.6% under its own figure at that stage, which would put trial K near 407 ps routed, over the aim of 400 ps. Its setup WNS after global routing is 33 ps under release 1.0's. Neither trial meets every aim before routing, and none is routed, so release 1.1 is open.
+Trial H cloned the gates into 1,094 leaf-sized groups and balanced every register to within 10 ps, which gave the lowest insertion and hold count, but it gated at the leaves and so drew 6.36 mW in its clock network on the workload, where most gates are closed. Trial M keeps 451 gates high in the tree, each with leaf buffers of its own, and brings the clock network to 4.42 mW, still above release 1.0's 3.55 mW by the same estimate. Its registers' mean arrival after global routing is 410.2 ps at SS; release 1.0's routed mean was 4.6% under its own figure at that stage, which would put trial M near 391 ps routed, under the aim of 400 ps, but that ratio is release 1.0's. Its setup WNS after global routing is 35 ps under release 1.0's. Neither trial meets every aim before routing, and none is routed, so release 1.1 is open.
 
 ## Open items
 
 - Release 1.1 is not routed. No 1.1 figure after detailed routing exists yet, so the aims of 1.1 on the routed layout (mean insertion at register clock pins at most 400 ps at SS, port skew within 62.5 ps, clock-pin slew within 60 ps at TT, setup WNS at least +50 ps at SS after the post-route repair with no endpoint under 50 ps, hold buffers under a third of the flops) are not shown, nor is its sign-off, its ECO revision, its views or its integration notes.
-- Clock power of the 1.1 candidate: 4.42 mW for the clock network on the workload's gate duties after the tree, against 3.55 mW for release 1.0 by the same estimate (run cts-gate-clones, trial K). In trial J, of the same structure, the free registers' own buffers took 0.88 mW.
-- Hold buffers at 39.5% of the flop count in release 1.0, over the plan's aim of a third. The 1.1 candidate has 4,064 after the tree and global routing, against 5,455; the post-route repair's count is not known.
+- Clock power of the 1.1 candidate: 4.42 mW for the clock network on the workload's gate duties after the tree, against 3.55 mW for release 1.0 by the same estimate (run cts-gate-clones, trial M). In trial J, of the same structure, the free registers' own buffers took 0.88 mW, and without them (trial L, a probe) the clock network read 4.08 mW.
+- Hold buffers at 39.5% of the flop count in release 1.0, over the plan's aim of a third. The 1.1 candidate has 4,093 after the tree and global routing, against 5,455; the post-route repair's count is not known.
 - Routing only what changed: the post-route repair still routes every signal net again (about 80 minutes with 14 threads), and so did the ECO round of release 1.0. A second method, which holds every unchanged net's wires as fixed shapes and routes the changed nets alone, routed small cases on ORFS's `gcd` with 0 violations and no open net (run eco-changed-nets-small), and routed a 7-cell ECO on the repaired base of release 1.0 clean in 8.6 min with all 71,168 other wires unchanged (run eco-changed-nets-engine). The ECO round now uses it by default (`ECO_ROUTE`), but no full round has run with it, and the post-route repair still routes every net. The first method left 2,048 violations after the router's first pass (run eco-changed-nets).
 - Weaknesses: the Liberty models leave OCV derates and output hold out (view check report); sign-off's DRC ran 68 of 340 windows; the target check timed parasitics annotated straight after extraction until commit cd452b1, so the insertion delay, skew and margin figures of records before run routed-release are low; the clock power of a layout before routing is an own estimate from the workload's gate duties, 10% under sign-off's standard-cell figure on release 1.0.
 - Release 1.0 is made: `signoff run --release` gave SIGNOFF PASS on both configurations from clean clones beside the locked limits, on the same databases as the record runs. The base (`signoff/dba_engine.toml`, clone of commit c9524c2, run release-base) passed 29 checks, with the lock and the record, and its own checks passed again. The ECO revision (`signoff/dba_engine_eco.toml`, clone of commit f32fc9f, run release-eco) passed 30 checks. Run measure-1.0 built the base of release 1.0 again from an empty `build/` at commit b20de11 through the final stage and gave release 1.0's figures at every stage, in 3 h 29.5 min on a shared machine.
