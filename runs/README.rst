@@ -47,7 +47,7 @@ Each row is one flow run that decided something. Timing is at the slow corner in
      - not routed
      - 10,638
    * - cts-gate-clones, trial H
-     - 884e455
+     - e8d566f
      - 2
      - global routing and repair, on release 1.0's placed database
      - +103.7

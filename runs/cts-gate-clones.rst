@@ -37,7 +37,7 @@ F. The buffer that the ``core_clk`` port drives moves next to the pin, with a BU
 
 G. The scan reorder visits the leaves under one parent latest clock first, so that a link between two leaves never captures later than it launches.
 
-H. Buffers that drive other tree buffers are sized to 25 ps in place of 35 ps (commit 884e455).
+H. Buffers that drive other tree buffers are sized to 25 ps in place of 35 ps (commit e8d566f).
 
 I. The workload keeps most gates closed (``make gate-activity``: mean duty 0.023, median 0.0023, over the whole workload run), so a gate high in the tree saves the power of everything below it, and trial H, which gates at the leaves, drew far more clock power than release 1.0 (table below). Gates are now cloned only where their registers spread over 60 um or number over 64, and a gate whose registers span more than one leaf of at most 20 registers within 30 um drives leaf buffers of its own. Such a gate is then fed one level up from the tree leaf that the builder hung it on, at most four onto one net, so that its registers sit two cells below that net as the free registers do.
 
