@@ -44,8 +44,9 @@ GPL_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/place.mk flow/scan_stitch.t
 PLACE_HASH := $(call chain_hash,$(GPL_HASH),flow/resize_pre.tcl flow/fence_release.tcl flow/scan_enable_tree.tcl \
   flow/place_post.tcl)
 CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_probe.tcl \
-  flow/clock_leaves.tcl flow/scan_reorder.tcl)
-ROUTE_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
+  flow/clock_leaves.tcl flow/clock_gates.tcl flow/scan_reorder.tcl)
+GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
+ROUTE_HASH := $(call chain_hash,$(GRT_HASH) detail,)
 REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl)
 SWAP_HASH := $(call chain_hash,$(REPAIR_HASH),flow/slew_swap.tcl eco/extract.tcl eco/common.tcl)
 FINAL_HASH := $(call chain_hash,$(SWAP_HASH),flow/final.mk flow/final_pre.tcl)
@@ -53,8 +54,8 @@ FINAL_HASH := $(call chain_hash,$(SWAP_HASH),flow/final.mk flow/final_pre.tcl)
 # A stamp is stale when its database is gone
 stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
 
-.PHONY: all synth floorplan gpl place hold-buffers route-repair slew-swap place-check check-cases flow-checks early bench ci \
-  cts route final gds target-check signoff-base xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
+.PHONY: all synth floorplan gpl place hold-buffers footprint-lef footprint-check footprint-cases route-repair slew-swap place-check check-cases flow-checks early bench ci \
+  cts grt route final gds target-check signoff-base xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
 
 all: place
 
@@ -104,6 +105,20 @@ place-check: gpl
 check-cases: gpl
 	scripts/run_cases.sh $(DB)
 
+# Footprint against release 1.0: the abstract of a placed or routed database, its outline and every pin
+FOOTPRINT_RECORD := signoff/footprint-1.0.json
+FOOTPRINT_LEF := $(WORK)/footprint/$(FLOW_VARIANT)/dba_engine.lef
+
+footprint-lef: gpl
+	mkdir -p $(dir $(FOOTPRINT_LEF))
+	DBA_DB=$(DB) DBA_LEF=$(FOOTPRINT_LEF) $(OPENROAD) -exit -no_splash scripts/footprint_lef.tcl
+
+footprint-check: footprint-lef
+	python3 scripts/footprint_check.py $(FOOTPRINT_RECORD) $(FOOTPRINT_LEF) | tee $(REPORTS)/footprint_check.txt
+
+footprint-cases: footprint-lef
+	scripts/footprint_cases.sh $(FOOTPRINT_RECORD) $(FOOTPRINT_LEF) $(WORK)/footprint/cases
+
 flow-checks: gpl
 	FLOW_HOME=$(FLOW_HOME) DBA_DB=$(DB) $(OPENROAD) -exit -no_splash scripts/check_sdc.tcl | tee $(REPORTS)/sdc_check.txt
 
@@ -114,7 +129,7 @@ early: gpl
 bench:
 	$(SIGNOFF) run signoff/dba_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench gpl flow-checks place-check check-cases early xreset-cases scan-sim-cases
+ci: bench gpl flow-checks place-check check-cases footprint-check footprint-cases early xreset-cases scan-sim-cases
 
 cts: $(STAMPS)/cts-$(CTS_HASH)
 $(STAMPS)/cts-$(CTS_HASH): $(call stale,4_cts.odb) | $(STAMPS)/place-$(PLACE_HASH)
@@ -123,12 +138,19 @@ $(STAMPS)/cts-$(CTS_HASH): $(call stale,4_cts.odb) | $(STAMPS)/place-$(PLACE_HAS
 	$(ORFS) do-cts
 	mkdir -p $(STAMPS) && touch $@
 
+grt: $(STAMPS)/grt-$(GRT_HASH)
+$(STAMPS)/grt-$(GRT_HASH): $(call stale,5_1_grt.odb) | $(STAMPS)/cts-$(CTS_HASH)
+	@echo "== global routing and repair ($(GRT_HASH))"
+	rm -f $(STAMPS)/grt-* $(RESULTS)/5_*
+	$(ORFS) do-5_1_grt
+	mkdir -p $(STAMPS) && touch $@
+
 route: $(STAMPS)/route-$(ROUTE_HASH)
-$(STAMPS)/route-$(ROUTE_HASH): $(call stale,5_route.odb) | $(STAMPS)/cts-$(CTS_HASH)
-	@echo "== routing ($(ROUTE_HASH))"
-	rm -f $(STAMPS)/route-* $(RESULTS)/5_*
+$(STAMPS)/route-$(ROUTE_HASH): $(call stale,5_route.odb) | $(STAMPS)/grt-$(GRT_HASH)
+	@echo "== detailed routing ($(ROUTE_HASH))"
+	rm -f $(STAMPS)/route-* $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/5_4_* $(RESULTS)/5_5_*
 	mkdir -p $(dir $(DRT_LOCK))
-	flock $(DRT_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-route
+	flock $(DRT_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(STAMPS) && touch $@
 
 # Post-route repair: the last slew, clock slew and hold misses on extracted parasitics, then every
@@ -199,8 +221,10 @@ clean-flow:
 
 # Hold buffers by endpoint class in a database after the tree: HOLD_DB=... picks another one
 HOLD_DB ?= $(RESULTS)/6_final.odb
+HOLD_STAGES ?= tree=$(RESULTS)/4_cts.odb global-route=$(RESULTS)/5_1_grt.odb post-route=$(RESULTS)/5_4_route_repair.odb
 hold-buffers:
-	DBA_DB=$(HOLD_DB) $(OPENROAD) -exit -no_splash scripts/hold_buffers.tcl | tee $(REPORTS)/hold_buffers.txt
+	DBA_DB=$(HOLD_DB) DBA_STAGES='$(HOLD_STAGES)' $(OPENROAD) -exit -no_splash scripts/hold_buffers.tcl \
+	  | tee $(REPORTS)/hold_buffers.txt
 
 # ECO revision and hand-off views
 include eco/eco.mk

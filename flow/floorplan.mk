@@ -5,6 +5,10 @@ export PRE_FLOORPLAN_TCL = $(DBA_FLOW)/floorplan_pre.tcl
 export FOOTPRINT_TCL = $(DBA_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DBA_FLOW)/floorplan_post.tcl
 export DBA_UTILIZATION = 52
+
+# Core outline of release 1.0, pinned: die 332.748 x 92.340 um with the core at (1.080, 2.160) um
+export DBA_CORE_WIDTH = 330.588
+export DBA_CORE_HEIGHT = 88.020
 export DBA_CHANNEL = 4.0
 export DBA_HALO = 2.0
 export DBA_SLIVER = 5.0

@@ -178,10 +178,15 @@ set rf_inner [expr {($rf_w + 2 * $halo) * ($rf_h + $halo)}]
 set rf_edge [expr {($rf_w + $halo) * ($rf_h + $halo)}]
 set blocked [expr {4 * $sram_block + 4 * $rf_inner + 4 * $rf_edge}]
 
-# Width for the utilization target, snapped to the site grid
+# Pin the core to the outline of release 1.0. The width that the utilization target gives is still
+# computed and reported, so that a change of the synthesized area shows as a change of utilization.
 set free_needed [expr {$cell_area / $utilization}]
-set core_w [expr {($free_needed + $blocked) / $core_h}]
-set core_w [expr {ceil($core_w / $site_width - 1e-6) * $site_width}]
+set derived_w [expr {($free_needed + $blocked) / $core_h}]
+set derived_w [expr {ceil($derived_w / $site_width - 1e-6) * $site_width}]
+set core_w $::env(DBA_CORE_WIDTH)
+if {abs($core_h - $::env(DBA_CORE_HEIGHT)) > 1e-6} {
+  error [format "Outline: core height %.3f um, the pinned outline has %.3f um" $core_h $::env(DBA_CORE_HEIGHT)]
+}
 set logic_total [expr {$core_w - $fixed}]
 if {$logic_total <= 0} {
   error "Outline: no room for logic between the macro columns"
@@ -275,6 +280,7 @@ foreach channel [list stdout $report] {
   }
   puts $channel [format "Outline: core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
     $core_w $core_h $rows $die_w $die_h]
+  puts $channel [format "Outline: core width pinned at %.3f um, %.3f um at the utilization target" $core_w $derived_w]
   puts $channel [format "Outline: core area %.1f um2, macros and halos %.1f um2, free %.1f um2" \
     [expr {$core_w * $core_h}] $blocked [expr {$core_w * $core_h - $blocked}]]
   puts $channel [format "Outline: utilization of the free area %.2f %% (target %s %%)" \

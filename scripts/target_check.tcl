@@ -67,6 +67,8 @@ if {$routed} {
 
 # Collect clock arrivals at register and macro clock pins, and the largest fanout of a leaf
 set arrivals [dict create]
+set register_arrivals [dict create]
+set macro_arrivals [dict create]
 set fanouts [dict create]
 set counts [dict create total 0 SLVT 0]
 foreach inst [$block getInsts] {
@@ -97,6 +99,11 @@ foreach inst [$block getInsts] {
     }
     set clock [get_property [lindex $clocks 0] full_name]
     dict lappend arrivals $clock $arrival
+    if {[$master isBlock]} {
+      dict lappend macro_arrivals $clock $arrival
+    } else {
+      dict lappend register_arrivals $clock $arrival
+    }
     set fanout [llength [[$iterm getNet] getITerms]]
     if {![dict exists $fanouts $clock] || $fanout > [dict get $fanouts $clock]} {
       dict set fanouts $clock $fanout
@@ -124,6 +131,75 @@ foreach clock [lsort [dict keys $arrivals]] {
   puts [format "%-9s %-8s %s  %d sinks, leaves up to %d pins (64 allowed), insertion %.1f ps mean (%.1f to %.1f), skew %.1f ps, 90 %% of sinks within %.1f ps" \
     $clock $corner [expr {$built ? "PASS" : "FAIL"}] $count $fanout $mean $low $high [expr {$high - $low}] \
     [expr {[lindex $values [expr {int($count * 0.95)}]] - [lindex $values [expr {int($count * 0.05)}]]}]]
+}
+
+# Report register clock pins alone, and the macros' clock pins apart
+proc arrival_summary {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set low [lindex $values 0]
+  set high [lindex $values end]
+  set window [expr {[lindex $values [expr {int($count * 0.95)}]] - [lindex $values [expr {int($count * 0.05)}]]}]
+  return [format "%d pins, mean %.1f ps (%.1f to %.1f), spread %.1f ps, 90 %% within %.1f ps" $count \
+    [expr {$sum / $count}] $low $high [expr {$high - $low}] $window]
+}
+foreach clock [lsort [dict keys $register_arrivals]] {
+  puts [format "%-9s %-8s registers  %s" $clock $corner [arrival_summary [dict get $register_arrivals $clock]]]
+}
+foreach clock [lsort [dict keys $macro_arrivals]] {
+  puts [format "%-9s %-8s macros     %s" $clock $corner [arrival_summary [dict get $macro_arrivals $clock]]]
+}
+foreach clock {core_clk ahb_hclk} {
+  if {![dict exists $register_arrivals $clock]} {
+    puts "$clock $corner FAIL  no register clock pin carries it"
+    incr failures
+  }
+}
+
+# Report standard-cell area, and the clock network's cells
+set area 0.0
+set clock_cells 0
+set clock_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
+  set area [expr {$area + $cell_area}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      incr clock_cells
+      set clock_area [expr {$clock_area + $cell_area}]
+      break
+    }
+  }
+}
+puts [format "area      %-8s %.1f um2 of standard cells, %d clock cells of %.1f um2" $corner $area $clock_cells $clock_area]
+
+# Count hold cells on paths with under 100 ps of setup slack at the slow corner
+if {$corner eq "slow"} {
+  set hold_cells 0
+  set tight_cells 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    incr hold_cells
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {$slack ne "" && $slack < 100.0} {
+          incr tight_cells
+        }
+      }
+    }
+  }
+  puts [format "hold      %-8s %d of %d hold cells on paths with under 100 ps of setup slack" $corner $tight_cells $hold_cells]
 }
 foreach clock {core_clk ahb_hclk} {
   if {![dict exists $arrivals $clock]} {
