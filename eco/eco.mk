@@ -14,6 +14,11 @@ ECO_SLEW_MARGIN ?= 20
 ECO_SLVT_LIMIT ?= 35
 ECO_TOUCH_LIMIT ?= 5
 ECO_THREADS ?= 14
+
+# Routing of the round: route_changed routes only the nets that the round changed and keeps every other
+# wire (a 7-cell round on the repaired base routed 14 nets clean in 8.6 min, run eco-changed-nets-engine);
+# route takes the wires off every signal net and routes them all from their guides, as release 1.0 did.
+ECO_ROUTE ?= route_changed
 ECO_LOCK ?= $(WORK)/drt.lock
 ECO_SIGNOFF_ARGS ?=
 
@@ -26,12 +31,13 @@ ECO_BASE_STAMP ?= $(STAMPS)/repair-$(REPAIR_HASH)
 
 ECO_DESIGN := $(WORK)/results/asap7/dba_engine
 ECO_STAMPS := $(WORK)/stamps/eco
-ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.tcl eco/touched.tcl flow/slew_swap.tcl \
+ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.tcl eco/route_changed.tcl eco/wire_diff.py \
+  eco/touched.tcl flow/slew_swap.tcl \
   flow/sdc_strict.tcl \
   flow/route_pre.tcl constraints/func.sdc constraints/common.sdc
 
 # Round hash: it chains the base's repair hash, so a new base reruns the round
-ECO_TIMING_HASH := $(call chain_hash,$(REPAIR_HASH) timing $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+ECO_TIMING_HASH := $(call chain_hash,$(REPAIR_HASH) timing $(ECO_ROUTE) $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
   $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLVT_LIMIT) $(ECO_TOUCH_LIMIT) $(abspath $(ECO_BASE)),$(ECO_FILES))
 ECO_FINAL_HASH := $(call chain_hash,$(ECO_TIMING_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
 
@@ -52,9 +58,9 @@ ECO_INPUT=$(abspath $(2)) ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb
   ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLVT_LIMIT=$(ECO_SLVT_LIMIT) \
   ECO_THREADS=$(ECO_THREADS) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair
-ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb ECO_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_final.odb \
-  ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_THREADS=$(ECO_THREADS) \
-  flock $(ECO_LOCK) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route
+ECO_INPUT=$(abspath $(2)) ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb \
+  ECO_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_final.odb ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_THREADS=$(ECO_THREADS) \
+  flock $(ECO_LOCK) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_ROUTE).tcl RUN_LOG_NAME_STEM=eco_route
 DBA_SWAP_INPUT=6_final.odb DBA_SWAP_SDC=6_final.sdc DBA_SWAP_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_swapped.odb \
   CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl \
   RUN_LOG_NAME_STEM=eco_slew_swap
@@ -65,11 +71,10 @@ ECO_START=$(abspath $(2)) ECO_BASE=$(abspath $(ECO_BASE)) ECO_OUTPUT=$(ECO_DESIG
 mkdir -p $(ECO_STAMPS) && touch $@
 endef
 
-.PHONY: eco eco-timing eco-equiv eco-signoff eco-cases
+.PHONY: eco eco-timing eco-equiv eco-signoff eco-cases eco-wire-cases
 
-# One round repairs slew and capacitance, then setup at the ECO's period, then hold. Each round routes
-# every signal net again from its guides (about two hours at 11 threads), so the repairs share a
-# round; a further round would start from eco_timing/6_final.odb in the same way.
+# One round repairs slew and capacitance, then setup at the ECO's period, then hold, and routes the
+# changed nets (ECO_ROUTE). A further round would start from eco_timing/6_final.odb in the same way.
 eco-timing: $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH)
 $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH): $(call eco_stale,eco_timing/6_final.odb) | $(ECO_BASE_STAMP)
 	@echo "== ECO round: slew, capacitance, setup at $(ECO_PERIOD_PS) ps and hold ($(ECO_TIMING_HASH))"
@@ -100,3 +105,8 @@ eco-signoff: eco
 # Bad inputs for the touched count
 eco-cases:
 	eco/run_cases.sh $(ECO_BASE)
+
+# Bad inputs for the count of nets whose wires differ from the base, on the round's result
+eco-wire-cases:
+	eco/wire_diff_cases.sh $(abspath $(ECO_BASE)) $(ECO_DESIGN)/eco_timing/6_final.odb \
+	  $(WORK)/reports/asap7/dba_engine/eco_timing/route_changed_nets.txt
