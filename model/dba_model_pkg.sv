@@ -597,7 +597,7 @@ package dba_model_pkg;
       if (valid && ready) take(port, data, last, cycle);
       if (valid && !ready) stall[port]++;
       else stall[port] = 0;
-      if (mode[port] == PORT_NORMAL && pass_wait != 0 && stall[port] == pass_wait) enter_discard(port, data, cycle);
+      if (mode[port] == PORT_NORMAL && pass_wait != 0 && stall[port] >= pass_wait) enter_discard(port, data, cycle);
     endfunction
 
     function void enter_discard(int port, logic [63:0] data, longint cycle);

@@ -676,7 +676,7 @@ module bwmap_builder
   logic [15:0] wait_count;
   logic wait_expired;
 
-  assign wait_expired = alloc_valid & ~alloc_ready & ~discard & (pass_ready_wait != 16'd0) & (wait_count + 1'b1 == pass_ready_wait);
+  assign wait_expired = alloc_valid & ~alloc_ready & ~discard & (pass_ready_wait != 16'd0) & (17'(wait_count) + 17'd1 >= 17'(pass_ready_wait));
 
   always_ff @(posedge clk) begin
     if (rst) begin

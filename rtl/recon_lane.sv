@@ -654,7 +654,7 @@ module recon_lane
   always_ff @(posedge merge_clk) begin
     merge_carry.last <= capture_last;
     merge_carry.row <= capture_row;
-    merge_carry.seen <= capture_hit | caught_valid;
+    merge_carry.seen <= 1'b0;
     merge_carry.stale <= frame_gap[1];
     merge_carry.credit <= credit_next;
     merge_carry.history <= history_last;

@@ -188,6 +188,70 @@
     $display("FIGURE report_credit_cycles %0d", lead);
     check(lead <= 11, "report-to-credit lead", $sformatf("lead %0d cycles, above 11", lead));
     pass_check("lead", $sformatf("reports %0d or more cycles before the read always used, at or after it never", lead));
+
+    // Reports two frames old swept across the read: a report that the pass uses has its tag aged, however it reached
+    // the pass, and one that the pass does not use stays as written
+    begin
+      longint start;
+      int serial;
+      int used_count;
+      logic [15:0] n;
+      n = first_n + 16'(PASSES);
+      start = cyc + 520;
+      frames(start, n, 1);
+      plan.delete();
+      for (int l = 0; l < model.lanes; l++) for (int j = 0; j < SLOTS; j++) begin
+        int t;
+        int lead_now;
+        longint read_at;
+        t = tcont[l][j];
+        lead_now = LOW + ((SLOTS * l + j) % (HIGH - LOW + 1));
+        read_at = start + FIRST_READ + 2 * model.step_of(t, n);
+        plan.push_back('{start - 340 + 4 * (SLOTS * l + j), report_word(14'(t), 1000 + 4 * (SLOTS * l + j), int'(n)), 0});
+        plan.push_back('{read_at - lead_now, report_word(14'(t), 40000 + 4 * (SLOTS * l + j), int'(n) - 2), 1});
+      end
+      foreach (plan[k]) dbru_plan[tcont_from_report(plan[k].data) / 256].push_back(plan[k]);
+      for (int p = 0; p < PORTS; p++) dbru_plan[p].sort() with (item.at);
+      for (int p = 0; p < PORTS; p++)
+        if (dbru_plan[p].size() > 0 && dbru_plan[p][0].at <= cyc + 1) fail("aging plan starts in the past");
+
+      wait_until(start + 1);
+      serial = model.passes;
+      wait_until(start + pass_length + 128);
+      used_count = 0;
+      for (int l = 0; l < model.lanes; l++) for (int j = 0; j < SLOTS; j++) begin
+        int t;
+        int lead_now;
+        int g;
+        int low_value;
+        t = tcont[l][j];
+        lead_now = LOW + ((SLOTS * l + j) % (HIGH - LOW + 1));
+        g = grant_in(t, serial);
+        low_value = 1000 + 4 * (SLOTS * l + j);
+        ahb_read(16'(A_CTX + 8 * t), data, 0);
+        $display("progress: aging, T-CONT %0d lead %0d granted %0d, context %08h", t, lead_now, g, data);
+        check(data[15:0] == 16'(10000 + SLOTS * l + j), "aging: occupancy kept",
+              $sformatf("T-CONT %0d context %08h, occupancy not %0d", t, data, 10000 + SLOTS * l + j));
+        if (g == 4000) begin
+          used_count++;
+          check(lead_now > 0, "aging: report after the read",
+                $sformatf("report accepted %0d cycles after the read of T-CONT %0d was used in that pass", -lead_now, t));
+          check(data[17:16] == 2'(int'(n) - 1), "aging: used report aged",
+                $sformatf("T-CONT %0d lead %0d: its report of frame %04h was used in the pass for frame %04h, which left tag %0d, not %0d",
+                          t, lead_now, n - 16'd2, n, data[17:16], (int'(n) - 1) & 3));
+        end else begin
+          check(g == low_value, "aging: grant",
+                $sformatf("T-CONT %0d lead %0d granted %0d, neither the earlier report (%0d) nor 4000 from the new one", t, lead_now, g,
+                          low_value));
+          check(lead_now <= 11, "aging: report-to-credit lead",
+                $sformatf("report accepted %0d cycles before the read of T-CONT %0d was not used", lead_now, t));
+          check(data[17:16] == 2'(int'(n) - 2), "aging: unused report kept",
+                $sformatf("T-CONT %0d lead %0d: its report of frame %04h was not used in the pass for frame %04h, which left tag %0d, not %0d",
+                          t, lead_now, n - 16'd2, n, data[17:16], (int'(n) - 2) & 3));
+        end
+      end
+      pass_check("aging", $sformatf("%0d reports two frames old used and aged, the others kept as written", used_count));
+    end
   endtask
 
   // Fixed (kind 0) and assured (kind 1) shares of a few T-CONTs
@@ -863,6 +927,41 @@
     check_counters("framer wait boundary");
     pass_check("framer wait boundary", $sformatf("stalls of %0d cycles dropped nothing, %0d cycles entered discard on every port",
                                                  wait_value - 1, wait_value));
+
+    // READY_WAIT lowered while the last structure of a pass waits: the wait has expired at the next pass start
+    begin
+      int waited;
+      logic [31:0] drops;
+      watchdog_cycles = cyc + 20000;
+      ahb_write(A_READY_WAIT, 3000);
+      start = cyc + 100;
+      frames(start, model.last_n + 1, 1);
+      wait_until(start + 1);
+      stall_after[0] = structures_taken[0] + 31;
+      stall_cycles[0] = 4000;
+      wait_until(start + pass_length + 300);
+      check(stall_on[0] && structures_taken[0] == stall_after[0] && model.mode[0] == PORT_NORMAL, "lowered wait: stall on the last structure",
+            $sformatf("port 0 stalled %0d, %0d structures taken, mode %s", stall_on[0], structures_taken[0], model.mode[0].name()));
+      ahb_write(A_READY_WAIT, wait_value);
+      start = cyc + 100;
+      frames(start, model.last_n + 1, 1);
+      wait_until(start + 1);
+      waited = 4000 - stall_cycles[0];
+      wait_until(start + pass_length + 88);
+      ahb_read(16'(A_COUNTER + 4 * C_FRAMER_DROPS), drops, 0);
+      $display("progress: port 0 waited %0d cycles when a pass start copied READY_WAIT %0d, FRAMER_DROPS[0] %0d by the end of the pass",
+               waited, wait_value, drops);
+      check(model.mode[0] != PORT_NORMAL && drops == 32'(model.counter[C_FRAMER_DROPS]), "lowered wait: discard at the pass start",
+            $sformatf("port 0 waited %0d cycles when a pass start copied READY_WAIT %0d, and FRAMER_DROPS[0] reads %0d by the end of that pass, not %0d",
+                      waited, wait_value, drops, model.counter[C_FRAMER_DROPS]));
+      while (stall_cycles[0] > 0) @(edge_event);
+      wait_cycles(200);
+      quiesce();
+      check(model.mode[0] == PORT_AFTER, "lowered wait: end marker", "held structure and end marker not both taken");
+      check_counters("lowered framer wait");
+      pass_check("lowered framer wait", $sformatf("a structure that had waited %0d cycles entered discard at the pass start that copied READY_WAIT %0d",
+                                                  waited, wait_value));
+    end
   endtask
 
   // Resets
@@ -985,15 +1084,15 @@
         core_reset_pulse(10, probe.hissued + offset, after_ns);
         ahb_wait(probe);
         if (!probe.error)
-          check(probe.rdata == earlier || probe.rdata == ((kind == 0) ? 32'd38880 : 32'd0), "read across the core reset",
-                $sformatf("%s ended OKAY with %08h, neither %08h nor the reset value (core reset %0d hclk cycles and %0.3f ns into the data phase)",
+          check(probe.rdata == earlier, "read across the core reset",
+                $sformatf("%s ended OKAY with %08h, not with %08h written before the reset (core reset %0d hclk cycles and %0.3f ns into the data phase)",
                           probe.describe(), probe.rdata, earlier, offset, after_ns));
         $display("progress: core reset %0d hclk cycles and %0.3f ns into the data phase of a %s read: %s after %0d wait states", offset,
                  after_ns, (kind == 0) ? "register" : "table", probe.error ? "ERROR" : "OKAY", probe.waits);
         wait_core_ready();
       end
     end
-    pass_check("core reset sweep", "reads caught by a core reset ended with ERROR, or OKAY with data from before or after the reset");
+    pass_check("core reset sweep", "reads caught by a core reset ended with ERROR, or OKAY with the data from before the reset");
   endtask
 
   // Control writes in the middle of a pass, seen only by the next pass
