@@ -42,7 +42,8 @@ set_output_delay {*}$ahb_ref -min 0 $ahb_outputs
 # Where a chain passes between the clocks, a lockup latch on the launching clock drives the next SI
 # pin, and that link starts at the latch and keeps its hold check.
 set_false_path -hold -from [get_pins {u_ahb.req*/CLK}] -to [get_clocks core_clk]
-set_false_path -hold -from [get_pins {u_cfg.ack*/CLK u_cfg.core_ready*/CLK}] -to [get_clocks ahb_hclk]
+# Synthesis names the core's ready register (init_done in the RTL) after its alias core_ready.
+set_false_path -hold -from [get_pins {u_cfg.ack*/CLK u_cfg.core_ready$_SDFF_PP0_/CLK}] -to [get_clocks ahb_hclk]
 
 # Reset inputs
 # Both resets are asynchronous at the pin and enter 2-flop synchronizers in both domains; the tester

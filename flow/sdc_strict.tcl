@@ -1,7 +1,9 @@
 # Strict SDC read
 
-# Reads an SDC with every object query turned into an error when it matches nothing. OpenSTA
-# only warns about an unmatched name, and the constraint then silently covers less.
+# Reads an SDC with every object query turned into an error when one of its patterns matches nothing.
+# OpenSTA only warns about an unmatched name, and the constraint then silently covers less. Each
+# pattern of a list is queried alone, since the other members would keep the whole query from being
+# empty.
 proc read_sdc_strict {file} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
   set ::sdc_strict_count 0
@@ -10,8 +12,30 @@ proc read_sdc_strict {file} {
     proc ::$query {args} [string map [list QUERY $query] {
       set found [uplevel 1 [list ::sdc_strict_QUERY {*}$args]]
       incr ::sdc_strict_count
-      if {![llength $found] && "-quiet" ni $args} {
+      if {"-quiet" in $args} {
+        return $found
+      }
+      if {![llength $found]} {
         error "SDC: QUERY $args matches nothing"
+      }
+      set options {}
+      set patterns {}
+      for {set index 0} {$index < [llength $args]} {incr index} {
+        set arg [lindex $args $index]
+        if {$arg in {-of_objects -filter}} {
+          lappend options $arg [lindex $args [incr index]]
+        } elseif {[string match -* $arg]} {
+          lappend options $arg
+        } else {
+          lappend patterns {*}$arg
+        }
+      }
+      if {[llength $patterns] > 1} {
+        foreach pattern $patterns {
+          if {![llength [uplevel 1 [list ::sdc_strict_QUERY {*}$options -quiet $pattern]]]} {
+            error "SDC: QUERY $pattern, one pattern of QUERY $args, matches nothing"
+          }
+        }
       }
       return $found
     }]

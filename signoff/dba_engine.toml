@@ -76,4 +76,4 @@ reason = "held by the core while ack is high; the slave takes them only once its
 scheme = "reset"
 from = ["core_rst_n", "ahb_hreset_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain"
+reason = "each reset pin is taken, on both edges, through a two-flop synchronizer in each clock domain, whose output is a synchronous reset"
