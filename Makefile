@@ -210,7 +210,8 @@ target-check:
 # revision's checks read its period and the base's chain report, whose chains the ECO keeps.
 signoff: final eco
 	scripts/signoff_all.sh $(RESULTS)/6_final.odb
-	CORE_PERIOD_PS=$(ECO_PERIOD_PS) DBA_SCAN_REPORT=$(REPORTS)/scan_chains.txt scripts/signoff_all.sh \
+	CORE_PERIOD_PS=$(ECO_PERIOD_PS) DBA_SCAN_REPORT=$(REPORTS)/scan_chains.txt DBA_CLOCK_BASE=$(RESULTS)/6_final.odb \
+	  scripts/signoff_all.sh \
 	  $(ECO_DESIGN)/eco/6_final.odb signoff/dba_engine_eco.toml build/signoff/eco build/signoff/own-eco
 
 signoff-base: final

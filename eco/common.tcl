@@ -111,3 +111,47 @@ proc eco_timing {label prefix} {
   puts [format "ECO timing, %s: %d slew and %d capacitance violations" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# Nets of the clock network: from the clock ports through buffers, inverters and the clock gates' CLK to
+# GCLK, down to the registers' and macros' clock pins. eco/wire_diff.py --clock traces the same nets.
+proc eco_clock_nets {block {ports {core_clk ahb_hclk}}} {
+  set nets [dict create]
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "ECO: clock port $port not found"
+    }
+    lappend queue [$bterm getNet]
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set through 0
+      if {[regexp {^ICG} $master]} {
+        set through [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set through 1
+      }
+      if {!$through} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend queue [$pin getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}

@@ -71,7 +71,7 @@ ECO_START=$(abspath $(2)) ECO_BASE=$(abspath $(ECO_BASE)) ECO_OUTPUT=$(ECO_DESIG
 mkdir -p $(ECO_STAMPS) && touch $@
 endef
 
-.PHONY: eco eco-timing eco-equiv eco-signoff eco-cases eco-wire-cases
+.PHONY: eco eco-timing eco-equiv eco-signoff eco-cases eco-wire-cases eco-clock-wires
 
 # One round repairs slew and capacitance, then setup at the ECO's period, then hold, and routes the
 # changed nets (ECO_ROUTE). A further round would start from eco_timing/6_final.odb in the same way.
@@ -106,7 +106,12 @@ eco-signoff: eco
 eco-cases:
 	eco/run_cases.sh $(ECO_BASE)
 
-# Bad inputs for the count of nets whose wires differ from the base, on the round's result
+# Clock nets' wires of the ECO revision against the base's, which the round keeps
+eco-clock-wires: eco
+	$(OPENROAD) -python -exit -no_splash eco/wire_diff.py --clock $(RESULTS)/6_final.odb $(ECO_DESIGN)/eco/6_final.odb
+
+# Bad inputs for the count of nets whose wires differ from the base and for the clock wire check, on the
+# round's result
 eco-wire-cases:
 	eco/wire_diff_cases.sh $(abspath $(ECO_BASE)) $(ECO_DESIGN)/eco_timing/6_final.odb \
 	  $(WORK)/reports/asap7/dba_engine/eco_timing/route_changed_nets.txt

@@ -42,6 +42,21 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep the clock tree: its nets, its cells and the registers and macros that it clocks are not touched,
+# so that no clock net changes its pins and the route keeps every clock wire (eco/route_changed.tcl)
+# Hold repair still buffers the data inputs of these registers, since it checks only the driven net.
+set clock_nets [eco_clock_nets $block [eco_setting ECO_CLOCK_PORTS "core_clk ahb_hclk"]]
+set clock_cells [dict create]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 1
+    dict set clock_cells [$inst getName] 1
+  }
+}
+puts "ECO repair: [llength $clock_nets] clock nets and [dict size $clock_cells] cells on them kept as they are"
+
 # Bar the flow's cells, the hold cells among them, until hold repair
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -140,11 +155,10 @@ foreach net [$block getNets] {
 }
 puts "ECO repair: [dict size $moved_cells] existing cells moved or changed footprint, $rerouted nets changed"
 
-# Take the wires off every signal net, so that the router routes them all from their guides. Asked to
-# route only the changed nets beside the others' wires in a fresh session, it counted about a million
-# violations in its first pass and did not converge (trials on the base's routed database). From
-# guides alone it routes as the flow's own detailed routing does, and the unchanged nets keep the
-# flow's guides.
+# Take the wires off every signal net before the incremental global route, which then keeps the
+# unchanged nets' guides. eco/route_changed.tcl (ECO_ROUTE=route_changed) copies the unchanged nets'
+# wires, the clock nets' among them, back from the start database and routes only the changed nets;
+# eco/route.tcl (ECO_ROUTE=route) routes every signal net from its guides.
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue

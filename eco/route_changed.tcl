@@ -81,6 +81,10 @@ read_db $input
 set block [ord::get_db_block]
 set tech [$block getTech]
 set session_start [clock seconds]
+if {[info exists ::env(ECO_PRE_EDIT)]} {
+  puts "ECO route of changed nets: applying $::env(ECO_PRE_EDIT) to the repaired design"
+  apply {{path} {source $path}} $::env(ECO_PRE_EDIT)
+}
 
 # Read the start database beside it
 set start_db [odb::dbDatabase_create]
@@ -145,6 +149,23 @@ foreach net [$start_block getNets] {
     lappend unwired [$net getName]
   }
 }
+# The round keeps the clock tree with its wires: a clock net among the changed nets stops the route, and
+# no attempt releases one to the router.
+set clock_nets [dict create]
+foreach net [eco_clock_nets $block [eco_setting ECO_CLOCK_PORTS "core_clk ahb_hclk"]] {
+  dict set clock_nets [$net getName] 1
+}
+set clock_changed {}
+foreach net $changed {
+  if {[dict exists $clock_nets [$net getName]]} {
+    lappend clock_changed [$net getName]
+  }
+}
+if {[llength $clock_changed]} {
+  error "ECO route: [llength $clock_changed] clock nets changed pins or cells, and the round keeps the clock tree:\
+[lrange $clock_changed 0 9]"
+}
+puts "ECO route of changed nets: [dict size $clock_nets] clock nets, all held"
 puts "ECO route of changed nets: [dict size $changed_cells] cells new, moved or resized,\
 [llength $changed] nets to route, [llength $to_hold] nets to hold,\
 [llength $unwired] nets removed or left without a wire"
@@ -371,7 +392,8 @@ proc unhold_net {net} {
 
 # Copy the held nets' wires and hold them
 # A net whose shapes on M1 reach a changed cell is released to the router instead, since its wire may
-# now overlap the cell's pins, and so is a net that an earlier attempt released.
+# now overlap the cell's pins, and so is a net that an earlier attempt released. Clock nets are never
+# released: a violation against one is left to the router's other nets, or fails the round.
 set m1 [$tech findLayer M1]
 set spacing [$m1 getSpacing]
 set changed_areas {}
@@ -386,7 +408,8 @@ set copy_start [clock seconds]
 foreach net $to_hold {
   set wire [copy_wire [[$start_block findNet [$net getName]] getWire] $net]
   set shapes [wire_shapes $wire]
-  if {[dict exists $to_release [$net getName]] || [wire_reaches $shapes [list $m1] $changed_areas]} {
+  if {![dict exists $clock_nets [$net getName]]
+      && ([dict exists $to_release [$net getName]] || [wire_reaches $shapes [list $m1] $changed_areas])} {
     odb::dbWire_destroy $wire
     lappend changed $net
     incr released
@@ -459,7 +482,7 @@ if {$failed || $violations > $max_violations} {
   if {$failed} {
     set layers [list $m1 [$tech findLayer V1] [$tech findLayer M2]]
     dict for {net record} $held {
-      if {[wire_reaches [lindex $record 1] $layers $changed_areas]} {
+      if {![dict exists $clock_nets [$net getName]] && [wire_reaches [lindex $record 1] $layers $changed_areas]} {
         lappend release [$net getName]
       }
     }
@@ -467,7 +490,8 @@ if {$failed || $violations > $max_violations} {
     set file [open $reports/route_drc.rpt]
     foreach token [regexp -all -inline {net:\S+} [read $file]] {
       set net [$block findNet [string range $token 4 end]]
-      if {$net ne "NULL" && [dict exists $held $net] && [$net getName] ni $release} {
+      if {$net ne "NULL" && [dict exists $held $net] && ![dict exists $clock_nets [$net getName]]
+          && [$net getName] ni $release} {
         lappend release [$net getName]
       }
     }

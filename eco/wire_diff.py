@@ -68,19 +68,86 @@ def net_wiring(net, encoding):
     return (net.isSpecial(), sorted(shapes), entries)
 
 
+# Nets of the clock network, traced as eco_clock_nets in eco/common.tcl does: from the clock ports
+# through buffers, inverters and the clock gates' CLK to GCLK, down to the registers' and macros' clock pins
+def clock_nets(block, ports):
+    queue = []
+    for port in ports:
+        bterm = block.findBTerm(port)
+        if bterm is None or bterm.getNet() is None:
+            raise RuntimeError(f"clock port {port} not found")
+        queue.append(bterm.getNet())
+    names = set()
+    while queue:
+        net = queue.pop()
+        if net.getName() in names:
+            continue
+        names.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("ICG"):
+                through = iterm.getMTerm().getName() == "CLK"
+            else:
+                through = master.startswith(("BUF", "INV", "CKINV", "HB"))
+            if through:
+                queue += [pin.getNet() for pin in inst.getITerms()
+                          if pin.isOutputSignal() and pin.getNet() is not None]
+    return names
+
+
+def clock_check(arguments):
+    try:
+        base_block = read_block(arguments.base)
+        result_block = read_block(arguments.result)
+        names = clock_nets(base_block, arguments.clock_ports)
+    except (OSError, RuntimeError) as failure:
+        print(f"clock wires: {failure}")
+        return 2
+    base = signal_nets(base_block)
+    result = signal_nets(result_block)
+    print(f"clock wires: {len(names)} clock nets traced from {', '.join(arguments.clock_ports)} in {arguments.base}, "
+          f"shapes and encodings compared with {arguments.result}")
+    faults = []
+    unrouted = 0
+    for name in sorted(names):
+        if name not in result:
+            faults.append(f"missing in the result: {name}")
+        elif base[name].getWire() is None:
+            unrouted += 1
+            faults.append(f"no wire in the base: {name}")
+        elif net_wiring(base[name], True) != net_wiring(result[name], True):
+            faults.append(f"differs: {name}")
+    for fault in faults[:arguments.limit]:
+        print(f"  {fault}")
+    if len(faults) > arguments.limit:
+        print(f"  {len(faults) - arguments.limit} more not printed")
+    verdict = "FAIL" if faults or not names else "PASS"
+    print(f"clock wires: {len(names)} clock nets, {len(faults)} faults: {verdict}")
+    return 1 if verdict == "FAIL" else 0
+
+
 def signal_nets(block):
     return {net.getName(): net for net in block.getNets()
             if net.getSigType() not in ("POWER", "GROUND")}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Count the signal nets whose wires differ between two databases.")
+    parser = argparse.ArgumentParser(description="Count the signal nets whose wires differ between two databases, or check the clock nets' wires.")
     parser.add_argument("base")
     parser.add_argument("result")
     parser.add_argument("--allowed", help="file of net names, one a line, that may differ; any other difference fails")
     parser.add_argument("--limit", type=int, default=20, help="differing nets to print (default 20)")
     parser.add_argument("--encoding", action="store_true", help="compare the wire encodings as well as the shapes")
+    parser.add_argument("--clock", action="store_true",
+                        help="compare only the clock network's nets, traced in the base, shapes and encodings; "
+                             "any difference, missing net or unrouted base net fails")
+    parser.add_argument("--clock-ports", nargs="+", default=["core_clk", "ahb_hclk"], help="clock ports to trace from")
     arguments = parser.parse_args()
+    if arguments.clock:
+        return clock_check(arguments)
 
     try:
         allowed = None

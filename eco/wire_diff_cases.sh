@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bad inputs for the wire comparison
+# Bad inputs for the wire comparison and the clock wire check
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 if [ $# -ne 3 ]; then
@@ -51,6 +51,21 @@ else
   echo "  the altered database was not written, log in $work/altered_write.log"
   failed=$((failed + 1))
 fi
+
+# Check the clock nets' wires: the result against the base passes, a stub on a clock wire fails
+clock_ports=${WIRE_CLOCK_PORTS:-core_clk ahb_hclk}
+expect clock_kept 0 ": PASS" --clock "$base" "$result" --clock-ports $clock_ports
+echo "case clock_altered: writing $work/clock_altered.odb"
+if WIRE_INPUT=$result WIRE_OUTPUT=$work/clock_altered.odb WIRE_CLOCK="$clock_ports" \
+    "$openroad" -exit -no_splash tests/wire_cases/alter_wire.tcl > "$work/clock_altered_write.log" 2>&1; then
+  victim=$(sed -n 's/^Wire case: \(.*\) given a stub .*/\1/p' "$work/clock_altered_write.log")
+  expect clock_altered 1 "  differs: $victim" --clock "$base" "$work/clock_altered.odb" --clock-ports $clock_ports
+  expect clock_altered_verdict 1 "1 faults: FAIL" --clock "$base" "$work/clock_altered.odb" --clock-ports $clock_ports
+else
+  echo "  the altered database was not written, log in $work/clock_altered_write.log"
+  failed=$((failed + 1))
+fi
+expect clock_port_missing 2 "clock port core_clk_typo not found" --clock "$base" "$result" --clock-ports core_clk_typo
 
 # Give inputs that cannot be read
 echo "not a database" > "$work/text.odb"

@@ -41,10 +41,14 @@ results+=("signoff ${verdict:-no verdict}")
 
 # Run the project's own checks on the same database. CORE_PERIOD_PS gives the target check the
 # revision's period, and DBA_SCAN_REPORT the chain report that the scan simulation compares with.
+# DBA_CLOCK_BASE names the database whose clock wires an ECO revision must keep.
 own_check place-check env DBA_DB="$database" DBA_SETTINGS=flow/config.mk openroad -exit -no_splash scripts/place_check.tcl
 own_check target-check env DBA_DB="$database" openroad -exit -no_splash scripts/target_check.tcl
 own_check scan-sim scripts/scan_sim.sh "$database"
 own_check xreset scripts/xreset_sim.sh
+if [ -n "${DBA_CLOCK_BASE:-}" ]; then
+  own_check clock-wires openroad -python -exit -no_splash eco/wire_diff.py --clock "$DBA_CLOCK_BASE" "$database"
+fi
 
 echo "== summary"
 printf '%s\n' "${results[@]}"

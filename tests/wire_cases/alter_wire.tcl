@@ -12,9 +12,14 @@ if {[info exists ::env(WIRE_ALLOWED)]} {
 read_db $input
 set block [ord::get_db_block]
 
-# Pick the first routed signal net, by name, that may not differ
+# Pick the first routed signal net, by name, that may not differ, or with WIRE_CLOCK the first clock net
+set candidates [$block getNets]
+if {[info exists ::env(WIRE_CLOCK)]} {
+  source [file join [file dirname [info script]] .. .. eco common.tcl]
+  set candidates [eco_clock_nets $block $::env(WIRE_CLOCK)]
+}
 set victim ""
-foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $candidates] {
   if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $allowed} {
     set victim $net
     break

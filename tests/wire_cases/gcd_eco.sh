@@ -9,6 +9,8 @@ resizes=${ECO_RESIZES:-2}
 design=$work/results/asap7/gcd
 reports=$work/reports/asap7/gcd
 export TMPDIR=/tmp
+export ECO_CLOCK_PORTS=clk WIRE_CLOCK_PORTS=clk
+mkdir -p "$work"
 
 # The base is built with the stock configuration, and the ECO steps read two corners (gcd.mk)
 orfs() {
@@ -79,16 +81,23 @@ for variant in base changed every; do
   echo "  $variant: $(grep -c '<item>' "$reports/gds_$variant/6_drc.lyrdb") DRC markers"
 done
 
-# Run the changed-net route again with each bad edit, which it must reject
+# Run the changed-net route again with each bad edit, which it must reject: an .eco file edits the
+# routed result, a .pre file the repaired design before its nets are sorted
 failed=0
-for case in "$root"/tests/wire_cases/route_*.eco; do
-  name=$(basename "$case" .eco)
+for case in "$root"/tests/wire_cases/route_*.eco "$root"/tests/wire_cases/route_*.pre; do
+  name=$(basename "$case")
+  name=${name%.*}
   shows=$(sed -n 's/^# Shows: //p' "$case")
+  edit=ECO_EDIT
+  [ "${case##*.}" = pre ] && edit=ECO_PRE_EDIT
   step "case $name: expecting '$shows'"
   mkdir -p "$design/$name"
-  ECO_INPUT=$base ECO_REPAIRED=$design/eco/5_eco_repaired.odb ECO_OUTPUT=$design/$name/6_final.odb \
-    ECO_REPORTS=$reports/$name DBA_SDC_FILE=$design/base/5_route.sdc ECO_THREADS=$threads ECO_EDIT=$case \
-    orfs "$name" run RUN_SCRIPT="$root/eco/route_changed.tcl" RUN_LOG_NAME_STEM=eco_route > "$work/$name.log" 2>&1
+  (
+    export "$edit=$case"
+    ECO_INPUT=$base ECO_REPAIRED=$design/eco/5_eco_repaired.odb ECO_OUTPUT=$design/$name/6_final.odb \
+      ECO_REPORTS=$reports/$name DBA_SDC_FILE=$design/base/5_route.sdc ECO_THREADS=$threads \
+      orfs "$name" run RUN_SCRIPT="$root/eco/route_changed.tcl" RUN_LOG_NAME_STEM=eco_route
+  ) > "$work/$name.log" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -Fq "$shows" "$work/$name.log"; then
     grep -F -e "$shows" -e "Case:" "$work/$name.log" | sed 's/^/  /'
