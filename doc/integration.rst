@@ -250,7 +250,7 @@ The shift constraints (``constraints/shift.sdc``) describe the tester:
 - ``scan_en`` is held at 1.
 - All inputs and outputs have a budget of 2.0 ns outside, counted from the mean clock arrival as in functional mode.
 - Setup uncertainty is 60 ps and hold uncertainty 10 ps on both clocks.
-- No hold is checked from the registers that launch a handshake crossing (``u_ahb.req*``, ``u_cfg.ack*``, ``u_cfg.core_ready*``) to the other clock, because with ``scan_en`` at 1 the D inputs that take the handshake load nothing.
+- No hold is checked from the registers that launch a handshake crossing (``u_ahb.req*``, ``u_cfg.ack*`` and the core's ready register, ``init_done`` in the RTL, which synthesis names ``u_cfg.core_ready$_SDFF_PP0_`` after its alias) to the other clock, because with ``scan_en`` at 1 the D inputs that take the handshake load nothing.
 - Both reset inputs are bounded to one shift period with no hold check, because the tester holds them inactive.
 
 The chain links, the lockup latch links included, keep their hold checks. ``scan_en`` reaches its 15,455 loads through a buffer tree of its own. In functional mode ``scan_en`` is held at 0 by case analysis.
@@ -362,8 +362,11 @@ The AHB-Lite slave decodes a 64 KiB window (``ahb_haddr[15:0]``) and accepts onl
    * - 0x6040 to 0x607C
      - non-assured budget of each lane and port (lanes 2 and 3 read 0)
      - RW
-   * - 0x6100 to 0x613C
+   * - 0x6100 to 0x6120
      - 32-bit saturating event counters
+     - RO
+   * - 0x6130 to 0x613C
+     - 32-bit saturating framer drop counter of each port
      - RO
 
 After a core reset the lanes clear their memories in 256 cycles, and ``STATUS.ready`` is set when they have finished. Every T-CONT is then disabled until software writes its SLA entry. With two lanes a pass takes 1,024 cycles.

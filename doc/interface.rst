@@ -215,20 +215,20 @@ The engine accepts one CTI beat in a cycle in which ``cti_valid`` and ``cti_read
 
 1. An empty record is ignored.
 2. A record outside the Alloc-ID window is dropped and counted in ``HINT_ID_DROPS``.
-3. Let N be the frame index of the last pass that started. A record is accepted only if (G - N) modulo 2^16 lies between 2 and 5. Otherwise it is dropped and counted in ``HINT_FRAME_DROPS``. Until the first pass after a core reset has started, every non-empty record in the window is dropped and counted there.
+3. Let N be the frame index of the last pass that started before the edge at which the beat is accepted. A record is accepted only if (G - N) modulo 2^16 lies between 2 and 5. Otherwise it is dropped and counted in ``HINT_FRAME_DROPS``. Until the first pass after a core reset has started, every non-empty record in the window is dropped and counted there.
 4. The words of an accepted record are its bytes divided by 4, rounded up. The record is sent to its T-CONT's lane.
 5. The lane applies the hint between passes. It checks the frame again against the N of the last pass that started, and if (G - N) modulo 2^16 no longer lies between 2 and 5 it drops the hint and counts it in ``HINT_LATE``. Otherwise it adds the words to prediction slot G modulo 4 of the T-CONT, saturating at 65,535, and counts the hint in ``HINTS_APPLIED``.
 
-Hints to one T-CONT are applied in the order in which they were accepted, record 0 of a beat before record 1. A hint accepted at or after the edge that samples a ``frame_start`` which starts a pass is applied after that pass, and is therefore checked against its frame. ``cti_ready`` falls while the buffers towards the lanes are full, which happens during a pass when hints arrive faster than the lanes can apply them.
+Hints to one T-CONT are applied in the order in which they were accepted, record 0 of a beat before record 1. A hint accepted at or after the edge that samples a ``frame_start`` which starts a pass is applied after that pass, and is therefore checked against its frame. Between passes a lane applies one hint every four cycles while no table access waits for it. ``cti_ready`` falls while the buffers towards the lanes are full, which happens during a pass, or when the hints for one lane arrive faster than one every four cycles.
 
 Reports
 -------
 
 Each DBRu port accepts one report in a cycle in which its valid and ready are high. A report outside the Alloc-ID window is dropped and counted in ``REPORT_ID_DROPS``. Every other report is written into its T-CONT's context entry (occupancy and tag only) and counted in ``REPORTS_WRITTEN``. The stored occupancy is BufOcc divided by 4, rounded up, saturated at 65,535.
 
-Reports to one T-CONT from one DBRu port are written in the order of acceptance. The order of reports to one T-CONT that are accepted on different ports in the same cycle is free. A later write replaces the occupancy and the tag of an earlier one.
+Reports to one T-CONT from one DBRu port are written in the order of acceptance. Reports to one T-CONT that are accepted on different ports fewer than 25 cycles apart may be written in either order. A later write replaces the occupancy and the tag of an earlier one.
 
-A report reaches the pass within a bounded time. If a report is accepted at cycle c (the rising edge at which valid and ready are high) and its T-CONT's context is read at cycle c + a or later, with a at least the report-to-credit lead, the grant of that pass is computed from the report. The lead is 11 cycles at most, with no other report for the same lane in the same cycles. The testbench measures the smallest such lead and prints it as ``FIGURE report_credit_cycles``.
+A report reaches the pass within a bounded time. If a report is accepted at cycle c (the rising edge at which valid and ready are high) and its T-CONT's context is read at cycle c + a or later, with a at least the report-to-credit lead, the grant of that pass is computed from the report. The lead is 11 cycles at most, with no other report for the same lane in the same cycles. With other reports for the same lane in the same cycles, the lead is at most 32 cycles. The testbench measures the smallest such lead and prints it as ``FIGURE report_credit_cycles``.
 
 A report accepted at or after its T-CONT's context read is not used in that pass. A report accepted less than the lead before the read may or may not be used in that pass. In both cases the pass never overwrites it, so the next pass uses the report's occupancy and tag.
 
@@ -251,7 +251,7 @@ The first context read of the pass happens exactly 8 cycles after the rising edg
 
 With either usual port map (each port a block of 256 consecutive T-CONTs, or port = T-CONT index modulo 4) the L grants of a step go to L different builders. Any other map may send up to L grants to one builder in a step, and the pass then pauses as needed.
 
-A pass is active from the edge that sampled its ``frame_start`` until every grant of its last step has been handed to the builders. ``STATUS.pass_active`` shows it.
+A pass is active from the edge that sampled its ``frame_start`` until every grant of its last step has been handed to the builders. Without a pause the pass ends 18 cycles after its last context read, so the next ``frame_start`` can start a pass 2 R + 24 cycles after the one that started this pass. ``STATUS.pass_active`` is set while a pass is active.
 
 Reconciliation
 ^^^^^^^^^^^^^^
@@ -276,7 +276,7 @@ For T-CONT t in the pass for frame N, with distance D, the lane computes its gra
    A T-CONT that is not served gets grant 0 and keeps its credit.
 6. g_prev becomes the shifted g_last, and g_last becomes the grant.
 7. The tag is aged. If d is 2 or more, the tag becomes (N - 1) modulo 4, unless a report that was not used in this pass has been written to the entry since the read. The occupancy is never changed by a pass.
-8. The prediction slots of frames N + 1, N, ..., N + 2 - min(D, 4) are cleared. Those are the slot just used and the slots of frames whose passes did not run.
+8. The prediction slots of frames N + 1, N, ..., N + 2 - min(D, 4) (none if D is 0) are cleared. Those are the slot just used and the slots of frames whose passes did not run.
 
 The lane's remaining non-assured budget for port p starts each pass at ``NA_BUDGET[l][p]``. T-CONTs are reconciled in the lane's step order. Software must provision each port so that its fixed and assured shares, the burst overhead of every served T-CONT on the port, the one-word polls, and the sum of its lane budgets fit the frame capacity. A correctly provisioned port never has a grant cut.
 
@@ -285,9 +285,9 @@ Aging keeps the tag from wrapping. Together with the shift of step 1, it makes a
 Builders
 ^^^^^^^^
 
-Builder p receives the grants of every T-CONT whose SLA port is p, in step order, and within a step in lane order. It turns each grant into one allocation structure. Grants of 0 make no structure.
+Builder p receives the grants of every T-CONT whose SLA port is p, in step order, and within a step in lane order. It turns each grant into one allocation structure.
 
-The running start time st starts at 0 for each pass. For each grant g in order:
+The running start time st starts at 0 for each pass. Grants of 0 make no structure and leave st unchanged. For every other grant g, in order:
 
 - start = min(st + OVERHEAD, CAPACITY),
 - size = min(g, CAPACITY - start),
@@ -302,19 +302,19 @@ Structures leave at one per cycle at most. They appear on ``alloc<p>`` in the or
 Framer wait
 ^^^^^^^^^^^
 
-If ``alloc<p>_valid`` stays high without ``alloc<p>_ready`` for ``READY_WAIT`` cycles in a row, the port enters discard. A ``READY_WAIT`` of 0 disables the wait. In discard:
+If ``alloc<p>_valid`` stays high without ``alloc<p>_ready`` for ``READY_WAIT`` cycles in a row, the port enters discard. The wait is compared with the ``READY_WAIT`` copied by the last pass start, so a structure that has already waited that long when a pass start lowers it enters discard at once. A ``READY_WAIT`` of 0 disables the wait. In discard:
 
-- the structure on ``alloc<p>_data`` stays presented until the framer takes it,
-- every other structure for the port that is buffered or still arrives is dropped and counted in ``FRAMER_DROPS[p]``,
-- once the presented structure has been taken, and the pass during which the wait expired has handed over its last grant, the builder sends one end marker,
-- the port leaves discard at the first pass start after the end marker has been taken.
+- The structure on ``alloc<p>_data`` stays presented until the framer takes it.
+- Every other structure for the port that is buffered or still arrives is dropped and counted in ``FRAMER_DROPS[p]``. End markers are not counted.
+- Once the presented structure has been taken, and the pass during which the wait expired has handed over its last grant, the builder sends one end marker, with StartTime = st at the end of that pass, dropped grants included.
+- The port leaves discard at the first pass start at or after the edge at which the end marker is taken.
 
 A stuck framer therefore never stops the other ports, the pass or AHB-Lite.
 
 Memory clear
 ^^^^^^^^^^^^
 
-After a core reset each lane writes zero into every row of its memories, which takes 256 cycles. ``STATUS.ready`` is set when it has finished. The hint and report ports become ready only after that.
+After a core reset each lane writes zero into every row of its memories, which takes 256 cycles. The memory clear ends, and the hint and report ports become ready, 264 ``core_clk`` cycles after ``core_rst_n`` rises. ``STATUS.ready`` is set when the clear has ended.
 
 AHB-Lite
 --------
@@ -326,7 +326,7 @@ An access ends with an ERROR response (two cycles, as AHB-Lite defines) if:
 - ``ahb_hsize`` is not 2, or the address is not word-aligned,
 - the address is not in the map below,
 - it writes a read-only location,
-- the core domain is in reset or its memory clear has not finished.
+- it reaches the core while the core domain is in reset or its memory clear has not finished.
 
 A write that ends with ERROR changes nothing, and a read that ends with ERROR returns 0.
 
@@ -384,11 +384,11 @@ A write that ends with ERROR changes nothing, and a read that ends with ERROR re
    * - 0x6014
      - ``STATUS``
      - RO
-     - Bit 0 ready (memory clear finished). Bit 1 pass_active. Bits 31:16 frame index of the last pass that started.
+     - Bit 0 ready (memory clear finished). Bit 1 pass_active. Bits 31:16 frame index of the last pass that started (0 before the first).
    * - 0x6018
      - ``PASS_CYCLES``
      - RO
-     - Bits 15:0 length of the last finished pass, as defined under `Passes`_.
+     - Bits 15:0 length of the last finished pass (0 before the first), as defined under `Passes`_.
    * - 0x6040 + 16 l + 4 p
      - ``NA_BUDGET[l][p]``
      - RW
@@ -434,7 +434,7 @@ A write that ends with ERROR changes nothing, and a read that ends with ERROR re
      - RO
      - Counter.
 
-Unused bits read 0 and ignore writes. Counters are 32 bits wide, saturate at 2^32 - 1, count every event even when several happen in one cycle, and are cleared by a core reset and by ``CTRL.clear_counters``. Control registers take effect at once for the hint and report intakes (``ALLOC_BASE``) and at the next pass start for a pass, as described under `Passes`_. The ``NA_BUDGET`` registers of lanes L and above read 0 and ignore writes.
+Unused bits read 0 and ignore writes. Counters are 32 bits wide, saturate at 2^32 - 1, count every event even when several happen in one cycle, and are cleared by a core reset and by ``CTRL.clear_counters``. A counter includes its event within 8 cycles. A report is counted when it is written or dropped, within the report-to-credit lead of its acceptance, and a hint is counted in ``HINTS_APPLIED`` or ``HINT_LATE`` when its lane applies it. Control registers take effect at once for the hint and report intakes (``ALLOC_BASE``) and at the next pass start for a pass, as described under `Passes`_. The ``NA_BUDGET`` registers of lanes L and above read 0 and ignore writes.
 
 Table accesses
 ^^^^^^^^^^^^^^
@@ -446,7 +446,7 @@ A write of ``SLA_LO`` or ``SLA_HI`` is a read-modify-write of the SLA row, which
 Resets
 ------
 
-**Core reset alone.** Every core-domain register returns to its reset value: the control registers, the counters, the pass state, every buffer of the intakes, lanes and builders. ``cti_ready``, ``dbru<p>_ready`` and ``alloc<p>_valid`` are low from the third ``core_clk`` edge after ``core_rst_n`` falls at the latest. A structure that was presented when the reset came is withdrawn. After the reset the memory clear runs, and the hint and report ports become ready when it ends. While the core is in reset or clearing, every AHB-Lite access that reaches the core ends with ERROR, and an access that was waiting for the core when the reset came ends with ERROR too. The fabric logic keeps running.
+**Core reset alone.** Every core-domain register returns to its reset value: the control registers, the counters, the pass state, every buffer of the intakes, lanes and builders. ``cti_ready``, ``dbru<p>_ready`` and ``alloc<p>_valid`` are low from the third ``core_clk`` edge after ``core_rst_n`` falls at the latest. A structure that was presented when the reset came is withdrawn. After the reset the memory clear runs, and the hint and report ports become ready when it ends. While the core is in reset or clearing, every AHB-Lite access that reaches the core ends with ERROR. An access that was waiting for the core when the reset came ends with ERROR, or with OKAY and the data read before the reset. The fabric logic keeps running.
 
 **Fabric reset alone.** The AHB-Lite slave returns to its idle state with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. An access in progress is abandoned: if the core had already taken it, a write is carried out and a read has no effect, and in either case no response is given. The core side of the crossing returns to idle and drops any response in flight. After the reset the first data phase that needs the core waits until the core side reports the crossing idle, so it can never take the response of an older access. Hints, reports, passes and structures carry on.
 
