@@ -11,6 +11,9 @@ NUM_CORES ?= 8
 ROUTE_CORES ?= 14
 REPAIR_CORES ?= 14
 REPAIR_HOLD_MARGIN ?= 10
+# Hold round after the post-route repair, whose routing of every net leaves hold below its margin
+BASE_HOLD_MARGIN ?= 10
+BASE_HOLD_SETUP_MARGIN ?= 30
 DRT_LOCK ?= $(WORK)/drt.lock
 FLOW_VARIANT ?= base
 OPENROAD ?= openroad
@@ -44,17 +47,19 @@ GPL_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/place.mk flow/scan_stitch.t
 PLACE_HASH := $(call chain_hash,$(GPL_HASH),flow/resize_pre.tcl flow/fence_release.tcl flow/scan_enable_tree.tcl \
   flow/place_post.tcl)
 CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_probe.tcl \
-  flow/clock_leaves.tcl flow/clock_gates.tcl flow/scan_reorder.tcl)
+  flow/clock_leaves.tcl flow/scan_reorder.tcl)
 GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH) detail,)
 REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl)
-SWAP_HASH := $(call chain_hash,$(REPAIR_HASH),flow/slew_swap.tcl eco/extract.tcl eco/common.tcl)
+HOLD_HASH := $(call chain_hash,$(REPAIR_HASH) $(BASE_HOLD_MARGIN) $(BASE_HOLD_SETUP_MARGIN),eco/common.tcl \
+  eco/extract.tcl eco/repair.tcl eco/route_changed.tcl eco/wire_diff.py flow/route_pre.tcl)
+SWAP_HASH := $(call chain_hash,$(HOLD_HASH),flow/slew_swap.tcl eco/extract.tcl eco/common.tcl)
 FINAL_HASH := $(call chain_hash,$(SWAP_HASH),flow/final.mk flow/final_pre.tcl)
 
 # A stamp is stale when its database is gone
 stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
 
-.PHONY: all synth floorplan gpl place hold-buffers footprint-lef footprint-check footprint-cases route-repair slew-swap place-check check-cases flow-checks early bench ci \
+.PHONY: all synth floorplan gpl place route-hold hold-buffers footprint-lef footprint-check footprint-cases route-repair slew-swap place-check check-cases flow-checks early bench ci \
   cts grt route final gds target-check signoff-base xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
 
 all: place
@@ -166,13 +171,33 @@ $(STAMPS)/repair-$(REPAIR_HASH): $(call stale,5_4_route_repair.odb) | $(STAMPS)/
 	  RUN_LOG_NAME_STEM=5_4_route_repair
 	mkdir -p $(STAMPS) && touch $@
 
+# Hold round on the repaired database at the base period, as a scripted ECO: the post-route repair's
+# routing of every signal net took hold at FF from its 10 ps margin to -8.0 ps (run routed-1.0.1). Hold
+# cells go where hold is under BASE_HOLD_MARGIN, the clock tree is kept, and only the changed nets are
+# routed, every other wire held (eco/repair.tcl, eco/route_changed.tcl).
+route-hold: $(STAMPS)/hold-$(HOLD_HASH)
+$(STAMPS)/hold-$(HOLD_HASH): $(call stale,5_4_route_hold.odb) | $(STAMPS)/repair-$(REPAIR_HASH)
+	@echo "== hold round ($(HOLD_HASH))"
+	rm -f $(STAMPS)/hold-* $(RESULTS)/5_4_hold_* $(RESULTS)/5_4_route_hold.*
+	rm -rf $(REPORTS)/hold_round
+	mkdir -p $(dir $(DRT_LOCK)) $(REPORTS)/hold_round
+	ECO_INPUT=$(RESULTS)/5_4_route_repair.odb ECO_REPAIRED=$(RESULTS)/5_4_hold_repaired.odb ECO_REPAIRS=hold \
+	  ECO_SETUP_MARGIN=$(BASE_HOLD_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BASE_HOLD_MARGIN) ECO_THREADS=$(REPAIR_CORES) \
+	  ECO_REPORTS=$(REPORTS)/hold_round $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl \
+	  RUN_LOG_NAME_STEM=5_4_hold_repair
+	ECO_INPUT=$(RESULTS)/5_4_route_repair.odb ECO_REPAIRED=$(RESULTS)/5_4_hold_repaired.odb \
+	  ECO_OUTPUT=$(RESULTS)/5_4_route_hold.odb ECO_THREADS=$(REPAIR_CORES) ECO_REPORTS=$(REPORTS)/hold_round \
+	  flock $(DRT_LOCK) $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl \
+	  RUN_LOG_NAME_STEM=5_4_hold_route
+	mkdir -p $(STAMPS) && touch $@
+
 # Slew swap on the repaired database: the LVT drivers of nets still near a slew limit on the extracted
 # wires become their SLVT twins, which keep footprint, pins and wires (flow/slew_swap.tcl)
 slew-swap: $(STAMPS)/swap-$(SWAP_HASH)
-$(STAMPS)/swap-$(SWAP_HASH): $(call stale,5_5_slew_swap.odb) | $(STAMPS)/repair-$(REPAIR_HASH)
+$(STAMPS)/swap-$(SWAP_HASH): $(call stale,5_5_slew_swap.odb) | $(STAMPS)/hold-$(HOLD_HASH)
 	@echo "== slew swap ($(SWAP_HASH))"
 	rm -f $(STAMPS)/swap-* $(RESULTS)/5_5_*
-	DBA_SWAP_INPUT=5_4_route_repair.odb DBA_SWAP_OUTPUT=$(RESULTS)/5_5_slew_swap.odb \
+	DBA_SWAP_INPUT=5_4_route_hold.odb DBA_SWAP_SDC=5_4_route_hold.sdc DBA_SWAP_OUTPUT=$(RESULTS)/5_5_slew_swap.odb \
 	  $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
 	cp $(RESULTS)/5_5_slew_swap.odb $(RESULTS)/5_route.odb
 	mkdir -p $(STAMPS) && touch $@
@@ -222,7 +247,8 @@ clean-flow:
 
 # Hold buffers by endpoint class in a database after the tree: HOLD_DB=... picks another one
 HOLD_DB ?= $(RESULTS)/6_final.odb
-HOLD_STAGES ?= tree=$(RESULTS)/4_cts.odb global-route=$(RESULTS)/5_1_grt.odb post-route=$(RESULTS)/5_4_route_repair.odb
+HOLD_STAGES ?= tree=$(RESULTS)/4_cts.odb global-route=$(RESULTS)/5_1_grt.odb post-route=$(RESULTS)/5_4_route_repair.odb \
+  hold-round=$(RESULTS)/5_4_route_hold.odb
 hold-buffers:
 	DBA_DB=$(HOLD_DB) DBA_STAGES='$(HOLD_STAGES)' $(OPENROAD) -exit -no_splash scripts/hold_buffers.tcl \
 	  | tee $(REPORTS)/hold_buffers.txt

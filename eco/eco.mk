@@ -26,8 +26,8 @@ ECO_SIGNOFF_ARGS ?=
 # for (empty for a database made elsewhere). The base's final stage writes the same cells and wires to
 # 6_final.odb, which the ECO sign-off's frozen checks read as the start; starting here lets the round
 # run beside the base's final report and sign-off.
-ECO_BASE ?= $(RESULTS)/5_4_route_repair.odb
-ECO_BASE_STAMP ?= $(STAMPS)/repair-$(REPAIR_HASH)
+ECO_BASE ?= $(RESULTS)/5_4_route_hold.odb
+ECO_BASE_STAMP ?= $(STAMPS)/hold-$(HOLD_HASH)
 
 ECO_DESIGN := $(WORK)/results/asap7/dba_engine
 ECO_STAMPS := $(WORK)/stamps/eco
@@ -37,7 +37,7 @@ ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.
   flow/route_pre.tcl constraints/func.sdc constraints/common.sdc
 
 # Round hash: it chains the base's repair hash, so a new base reruns the round
-ECO_TIMING_HASH := $(call chain_hash,$(REPAIR_HASH) timing $(ECO_ROUTE) $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+ECO_TIMING_HASH := $(call chain_hash,$(HOLD_HASH) timing $(ECO_ROUTE) $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
   $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLVT_LIMIT) $(ECO_TOUCH_LIMIT) $(abspath $(ECO_BASE)),$(ECO_FILES))
 ECO_FINAL_HASH := $(call chain_hash,$(ECO_TIMING_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
 
