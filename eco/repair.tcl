@@ -42,23 +42,23 @@ foreach net [$block getNets] {
   }
 }
 
-# Keep the clock tree: its nets and the buffers, inverters and gates that drive them are not touched,
-# so that no clock net changes its pins and the route keeps every clock wire (eco/route_changed.tcl).
-# The clocked registers stay free, since hold repair fails on a do-not-touch driver (RSZ-3009); the
-# scan flops and clock gates are barred cells, so no repair resizes them.
+# Keep the clock tree: its nets and the buffers and inverters that drive them are not touched, so that
+# no clock net changes its pins and the route keeps every clock wire (eco/route_changed.tcl). Registers
+# and clock gates stay free, since a do-not-touch cell stops hold repair at its output (RSZ-3009) and
+# slew repair at its inputs (RSZ-3006). They are barred cells (SDF*, ICG*), so no repair resizes them.
 set clock_nets [eco_clock_nets $block [eco_setting ECO_CLOCK_PORTS "core_clk ahb_hclk"]]
 set clock_cells [dict create]
 foreach net $clock_nets {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set inst [$iterm getInst]
       $inst setDoNotTouch 1
       dict set clock_cells [$inst getName] 1
     }
   }
 }
-puts "ECO repair: [llength $clock_nets] clock nets and the [dict size $clock_cells] cells that drive them kept as they are"
+puts "ECO repair: [llength $clock_nets] clock nets and the [dict size $clock_cells] buffers and inverters that drive them kept as they are"
 
 # Bar the flow's cells, the hold cells among them, until hold repair
 set_dont_use $::env(DONT_USE_CELLS)
