@@ -59,7 +59,7 @@ reason = "a hint needs only the frame of its slot time, bits 25:10 of the field,
 # Clock-domain crossings between the AHB-Lite slave and the core registers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req", "u_cfg.ack", "u_cfg.core_ready"]
+from = ["u_ahb.req", "u_cfg.ack", "u_cfg.core_ready$_SDFF_PP0_"]
 reason = "levels of the four-phase request and acknowledge handshake, and the core's ready level, each into a two-stage synchronizer"
 
 [[crossing]]
