@@ -57,7 +57,7 @@ mkdir -p $(ECO_DESIGN)/eco_$(1) $(dir $(ECO_LOCK))
 ECO_INPUT=$(abspath $(2)) ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb ECO_REPAIRS='$(3)' \
   ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLVT_LIMIT=$(ECO_SLVT_LIMIT) \
-  ECO_THREADS=$(ECO_THREADS) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair
+  ECO_THREADS=$(ECO_THREADS) ECO_CLOCK_KEEPOUT=1 $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair
 ECO_INPUT=$(abspath $(2)) ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb \
   ECO_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_final.odb ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_THREADS=$(ECO_THREADS) \
   flock $(ECO_LOCK) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_ROUTE).tcl RUN_LOG_NAME_STEM=eco_route

@@ -119,7 +119,53 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO repair: legalizing $movable new or resized cells, [llength $locked] cells locked"
+
+# Keep new and resized cells from under the clock wires on M1 and M2, which the route holds. A slew
+# buffer legalized under a leaf's M2 wire left its output pin no access (a short with the held clock
+# net in every attempt of the first engine round). The ECO round sets ECO_CLOCK_KEEPOUT; the base's
+# hold round runs without it.
+set blockages {}
+if {[eco_setting ECO_CLOCK_KEEPOUT 0]} {
+  set tech [$block getTech]
+  set keepout [expr {[[$tech findLayer M2] getSpacing]}]
+  set clock_layers [list [$tech findLayer M1] [$tech findLayer M2]]
+  set via_half [expr {[[$tech findLayer M2] getWidth] / 2 + $keepout}]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  foreach net $clock_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          if {[[$via getBottomLayer] getName] ni {M1 M2}} {
+            continue
+          }
+          set point [odb::dbWirePathShape_point_get $item]
+          set box [list [expr {[$point getX] - $via_half}] [expr {[$point getY] - $via_half}] \
+            [expr {[$point getX] + $via_half}] [expr {[$point getY] + $via_half}]]
+        } elseif {[$shape getTechLayer] in $clock_layers} {
+          set box [list [expr {[$shape xMin] - $keepout}] [expr {[$shape yMin] - $keepout}] \
+            [expr {[$shape xMax] + $keepout}] [expr {[$shape yMax] + $keepout}]]
+        } else {
+          continue
+        }
+        lappend blockages [odb::dbBlockage_create $block {*}$box]
+      }
+    }
+  }
+  puts "ECO repair: [llength $blockages] placement blockages over the clock wires on M1 and M2"
+}
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
