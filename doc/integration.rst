@@ -396,7 +396,7 @@ The ECO revision is the base revision's routed database after timing ECO rounds 
      - ``eco``
    * - Layout
      - synthesis to GDS
-     - the base layout with new, resized and moved standard cells, and the nets of their pins routed again
+     - the base layout with new, resized and moved standard cells; in release 1.0 every signal net, the clock nets included, was routed again
 
 The ECO makes one round, whose repairs run in this order:
 
@@ -419,7 +419,7 @@ The ECO makes one round, whose repairs run in this order:
      - SLVT twins for the LVT drivers of pins over 304 ps at SS on the extracted wires
      - 5% under the 0.32 ns limit
 
-The hold margin is smaller than the setup margin because the base's post-route repair already leaves every endpoint just above its own 10 ps hold margin, and no hold budget follows the period. After the repairs, the round takes the wires off every signal net and routes them all again from their global-route guides, as the base's post-route repair does. At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's repaired database before the slew swap (``5_4_route_repair.odb``), whose swap found nothing to change in run routed-release. On that database the round found -7.9 ps of setup slack at 1.25 ns at SS and +2.7 ps of hold slack at FF before repair. With its margins it repaired 21 slew misses (20 buffers), 4 setup endpoints (2 size-ups, 3 Vt swaps) and 14 hold endpoints (11 buffers), and its estimate after repair read +53.0 ps of setup slack at SS and +8.3 ps of hold slack at FF. Routed again, it read +53.5 ps of setup slack at SS and +7.9 ps of hold slack at FF, the slew swap found no pin over 304 ps, and the round touched 33 of the base's 70,697 instances (0.05%): 31 added and 2 resized. The touched count runs after routing and the slew swap.
+The hold margin is smaller than the setup margin because the base's post-route repair already leaves every endpoint just above its own 10 ps hold margin, and no hold budget follows the period. After the repairs, release 1.0's round took the wires off every signal net and routed them all again from their global-route guides, as the base's post-route repair does. That included the clock nets, which are routed as signal nets on M4 to M7, so although no clock cell changed, the clock wires did: the mean ``core_clk`` insertion at SS moved from 471.5 to 473.1 ps and the port skew from 43.6 to 44.0 ps (Clock figures). From release 1.0.1 on, the round keeps the clock nets, their buffers and their wires, routes only the nets whose pins or cells changed, and its sign-off compares every clock net's wires with the base's (own check ``clock-wires``). At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's repaired database before the slew swap (``5_4_route_repair.odb``), whose swap found nothing to change in run routed-release. On that database the round found -7.9 ps of setup slack at 1.25 ns at SS and +2.7 ps of hold slack at FF before repair. With its margins it repaired 21 slew misses (20 buffers), 4 setup endpoints (2 size-ups, 3 Vt swaps) and 14 hold endpoints (11 buffers), and its estimate after repair read +53.0 ps of setup slack at SS and +8.3 ps of hold slack at FF. Routed again, it read +53.5 ps of setup slack at SS and +7.9 ps of hold slack at FF, the slew swap found no pin over 304 ps, and the round touched 33 of the base's 70,697 instances (0.05%): 31 added and 2 resized. The touched count runs after routing and the slew swap.
 
 Hand-off views
 --------------

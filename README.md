@@ -4,13 +4,15 @@ The cooperative dynamic bandwidth allocation (DBA) engine of an XGS-PON OLT. Eac
 
 ![Routed engine (run routed-release), metals M2 to M9 drawn from the GDS](runs/routed-release.png)
 
-The base revision at 1.30 ns is signed off: run signoff-release gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF on the layout of run routed-release, which `make final` built from an empty `build/` with the RTL of commit e9dbdfe and the flow of commit 5808f5e. The project's own checks passed on the same database (place check, target check, scan shift simulation, four-state reset simulation). The pending list holds one row, the hold-buffer count, which is an aim of the implementation plan and not a sign-off limit. The ECO revision at 1.25 ns is built from this base by one ECO round and signed off too; its figures are under ECO revision.
+Release 1.0 is signed off in both revisions, and is rebuilt from commit b20de11 as its release note says (`doc/release.rst`). This section and the two tables below give release 1.0. The base revision at 1.30 ns is signed off: run signoff-release gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF on the layout of run routed-release, which `make final` built from an empty `build/` with the RTL of commit e9dbdfe and the flow of commit 5808f5e. The project's own checks passed on the same database (place check, target check, scan shift simulation, four-state reset simulation). The pending list holds one row, the hold-buffer count, which is an aim of the implementation plan and not a sign-off limit. The ECO revision at 1.25 ns is built from this base by one ECO round and signed off too; its figures are under ECO revision.
+
+Later commits carry release 1.0.1, the RTL of commit f73d3d7 laid out again on the same floorplan, pins and outline. Its base revision is routed and not signed off, and its ECO revision is not built yet. Where it stands is under Release 1.0.1.
 
 ## RTL freeze
 
-The RTL was frozen at commit 1ff6269 and has changed once since, at commit e9dbdfe. The testbench's core reset sweep showed at a 1.25 ns core period that a read caught by a core reset could end OKAY with 0, because the core cleared its read response while the AHB slave could still take it. The response registers now have no reset. Any further RTL change needs a reason from a report, a review finding or a failing test.
+The RTL was frozen at commit 1ff6269 and has changed twice since, each time for a failing test of the locked testbench. Commit e9dbdfe (release 1.0) keeps the read response through a core reset, so that a read caught by the reset never ends OKAY with 0. Commit f73d3d7 (release 1.0.1) ages the tag of a report that a pass used through the read bypass (DBA engine interface, Reconciliation, step 7), and puts a port into discard at once when a pass start copies a `READY_WAIT` below the cycles that its structure has already waited (DBA engine interface, Framer wait). Any further RTL change needs a reason from a report, a review finding or a failing test.
 
-The floorplan script derives the outline from the synthesized area at 52% of the free area (implementation plan, RTL freeze). With the RTL of commit e9dbdfe (60,576 cells, 9,742.0 um2 with scan flops) it gives a core of 330.588 x 88.020 um from (1.080, 2.160) um and a die of 332.748 x 92.340 um (30,726 um2), 0.432 um narrower than the 333.180 x 92.340 um of the freeze. The die stays within its limit of 30,766 um2. The outline is not pinned in the flow, which is listed as a weakness below.
+The outline of release 1.0 is pinned in the flow from commit eecf1ff: a core of 330.588 x 88.020 um from (1.080, 2.160) um and a die of 332.748 x 92.340 um (30,726 um2, within its limit of 30,766 um2), 0.432 um narrower than the 333.180 x 92.340 um of the freeze. The footprint check holds the LEF abstract's outline and every pin to release 1.0's record (`signoff/footprint-1.0.json`). With the RTL of commit f73d3d7 synthesis gives 61,253 cells of 9,814.5 um2 with scan flops, 52.39% of the free area against the target of 52%.
 
 ## Targets and results
 
@@ -59,17 +61,49 @@ The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run
 | Port skew | within 62.5 ps at each corner | core_clk 44.0 ps SS, 35.7 ps TT, 29.9 ps FF; ahb_hclk 1.5, 1.1, 1.0 ps | signoff-eco-release |
 | SLVT share | at most 35% | 4.5% (3,151 of 70,716 cells) | target check on eco-release |
 | Endpoints under 50 ps of setup slack at 1.25 ns | under 5% of instances | 0 of 17,216 | target check on eco-release |
-| Frozen against the base | logic, pins, pin order, outline, clock tree, V7 to M9 | 0 changes in each | signoff-eco-release |
+| Frozen against the base | logic, pins, pin order, outline, clock tree, V7 to M9 | 0 changes in each. The clock tree check compares cells, places and sinks only. The round took the wires off every signal net, the clock nets included, and routed them all again, so the clock figures moved with no clock cell changed: mean `core_clk` insertion at SS 471.5 to 473.1 ps, skew over all sinks 205.8 to 203.8 ps, port skew 43.6 to 44.0 ps | signoff-eco-release |
 | Equivalence with the RTL | proved | `equiv` and `rtl` passed; 52 of 48,807 compare points rest on 64 random runs of 20,000 cycles, not on a proof (53 in the base) | eco-release-equiv (`make eco-equiv`), signoff-eco-release |
 | Electrical, clock-pin slew, IR, LVS, DRC | as for the base | met; slew 0.291 ns worst at SS; clock pins 52.2 ps at TT; IR 2.19% VDD, 2.24% VSS; 0 router violations; LVS clean; no judged DRC marker in 68 of 340 windows | signoff-eco-release |
 | Power | reported | 100.21 mW in `func` at TT at 1.25 ns (macros 92.62) | signoff-eco-release |
 | Hand-off views | LEF pins and edges, port timing of the models | view check passed, 32 items (14 not judged) | `make view-check FLOW_VARIANT=eco` on eco-release |
 
+## Release 1.0.1
+
+Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's floorplan, outline and pins, and mends the ECO round so that it keeps the clock tree's wires. The base revision was built from an empty `build/` by `make final` (run routed-1.0.1) with the flow of commit ba0d669 and signed off in run signoff-1.0.1. Every sign-off check passed but `routing`, which found 9 spacing markers where the base's hold round routed new nets beside held wires, so the base is not signed off (`signoff/pending`, row `dba_engine:routing`). The ECO revision at 1.25 ns is not built yet: its first round stopped in routing, and the mended round had not ended when these records were written (run eco-1.0.1).
+
+| Base figure | Requirement | Release 1.0.1 | Release 1.0 |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | FAIL on `routing` only: 27 checks passed, 9 markers (OPEN with the pending row) | PASS |
+| Setup WNS in `func` | met at 1.30 ns | +84.3 ps SS, +195.8 ps TT, +219.9 ps FF; `shift` +4,868.8, +4,887.9, +4,899.8 ps; TNS 0 | +42.1, +201.0, +223.4 ps |
+| Hold WNS, both modes | met at every corner | +21.3 ps SS, +14.3 ps TT, +9.9 ps FF | +19.9, +12.4, +2.7 ps |
+| Port skew `core_clk` | within 65 ps | 48.3 ps SS, 34.9 ps TT, 26.9 ps FF; port registers at 427.1 ps mean at SS | 43.6, 35.4, 29.6 ps |
+| Clock insertion (target check) | recorded | `core_clk` registers 456.5 ps mean at SS (spread 158.0 ps), 272.8 ps at FF; 3,257 clock cells of 535.0 um2 | 471.5 ps over all sinks |
+| Clock-pin slew | 60 ps at TT | 46.2 ps | 51.9 ps |
+| Hold buffers | under a third of the flops (aim) | 6,834 on 15,191 flops (45.0%), open | 5,997 on 15,193 (39.5%) |
+| Cells, area | about 60,000 as placed | 61,253 after synthesis, 61,254 placed; 11,135 um2 routed | 60,576, 60,599; 11,019 um2 |
+| SLVT share | at most 35% | 4.2% (3,053 of 72,113 cells) | 4.4% |
+| Endpoints under 50 ps of setup slack | under 5% of instances | 0 of 17,213 | 2 of 17,216 |
+| IR drop | at most 3% per rail | 2.13% VDD, 2.20% VSS | 2.14%, 2.20% |
+| Power | reported | 98.45 mW in `func` at TT | 98.29 mW |
+| Electrical | Liberty's limits | met, worst slew 0.291 ns at SS | met, 0.289 ns |
+| Equivalence, LVS, DRC, crossings | as for release 1.0 | passed; 15,191 of 15,191 registers proved; LVS clean; no judged DRC marker in 68 of 340 windows | passed |
+| Bench on RTL and netlist, coverage, mutants | as for release 1.0 | 15 of 15 tests, the gate-level bench 22 of 22 items; 99.65% lines, 98.81% branches; mutants 93.3%, control 100% | the same |
+| Scan | 16 chains within 10% | 16 chains of 949 and 950 flops, 3 lockup latches (chains 7, 8 and 9) | 4 lockup latches |
+| Own checks | pass | place check, target check, scan shift simulation of all 16 chains and four-state reset simulation passed | passed |
+| Hand-off views | view check | base views rebuilt, view check passed (32 items, 14 not judged) | the same |
+
+The base's post-route repair met its 10 ps hold margin on extracted wires, but its routing of every signal net took hold at FF to -8.0 ps. A hold round at 1.30 ns (`make route-hold`, with the ECO round's scripts) then added 102 hold cells, kept the clock tree and routed only the 230 changed nets beside 72,380 held wires, which left hold at +9.9 ps. The router reads held wires as fixed special wires and does not judge end-of-line and corner spacing against them, so it counted 0 violations where sign-off found 9. The changed-net route needs its own design-rule check after the held nets are given back, with the nets of each marker routed again.
+
+The ECO round's first run on this base (ECO scripts of commit ba0d669) repaired 17 slew misses and 7 cells for setup at 1.25 ns, needed no hold cell, and held all 3,259 clock nets. A new slew buffer had been legalized under an M2 wire of a clock leaf, and its output net shorted with that held wire in all three routing attempts, since the route never releases a clock net. Commit 2feba2b keeps new and resized cells out from under the clock wires on M1 and M2 during the round's legalization.
+
 ## Open items
 
-- Hold buffers at 39.5% of the flop count, over the plan's aim of a third.
-- Weaknesses: the floorplan script sizes the outline from the synthesized area, so an RTL change moves it (0.432 um narrower with the RTL of commit e9dbdfe) where it should be pinned, and a flow with the outline of the freeze pinned, run to the clock tree only, placed 5,115 hold buffers there against 4,873 (run trial-pinned-outline); the post-route repair's hold step spends setup slack down to zero and took the base's setup WNS at SS from +134.8 ps to +42.1 ps through HB4xp67 cells on the worst path; the Liberty models leave OCV derates and output hold out (view check report); sign-off's DRC ran 68 of 340 windows; the post-route repair and the ECO round route every signal net again (about 80 minutes each with 14 threads), since the router, given only the 62 changed nets of the ECO round beside the kept wires, still passed over the whole die and left 2,048 violations after its first pass and about 1,900 when it was stopped in the second (run eco-changed-nets); the target check timed parasitics annotated straight after extraction until commit cd452b1, so the insertion delay, skew and margin figures of records before run routed-release are low.
-- Release 1.0 is made: `signoff run --release` gave SIGNOFF PASS on both configurations from clean clones beside the locked limits, on the same databases as the record runs. The base (`signoff/dba_engine.toml`, clone of commit c9524c2, run release-base) passed 29 checks, with the lock and the record, and its own checks passed again. The ECO revision (`signoff/dba_engine_eco.toml`, clone of commit f32fc9f, run release-eco) passed 30 checks. The deliverables and how to rebuild them are in the release note (`doc/release.rst`). Neither release run rebuilt the flow: each clone's `build/` pointed at the databases that `make final` and `make eco` had built from an empty `build/` with the same flow inputs. A second build of the base from an empty `build/` at commit 697a717 (run rebuild-release) gave the same figures at every stage up to the post-route repair, where it was stopped, so its slew swap, final stage and sign-off were not repeated.
+- Release 1.0.1's base is not signed off: 9 spacing markers between nets that its hold round routed and nets whose wires it held (pending row `dba_engine:routing`). The changed-net route (`eco/route_changed.tcl`) needs a design-rule check of its own after the held nets are given back, with the nets of each marker routed again, and the hold round and the sign-off then run again.
+- Release 1.0.1's ECO revision is not built: the round with the clock-wire keep-out (commit 2feba2b) had not ended when these records were written, so its route, sign-off, clock wire check, equivalence run and views are not shown. The clock wire check itself is shown passing and failing on ORFS's gcd only (run eco-clock-wires-small).
+- Hold buffers: 6,834 on 15,191 flops (45.0%) in release 1.0.1's base and 5,997 (39.5%) in release 1.0, over the plan's aim of a third (pending row `hold-buffers`).
+- The report bounds of the interface specification (reports to one T-CONT from different ports accepted 25 or more cycles apart stay in order; the lead with other reports for the lane is at most 32 cycles) are derived from the report queues by hand. A bounded formal run on the intake found nothing beyond them within about 40 cycles of reset, the full proof timed out, and the bench does not test either bound.
+- Weaknesses: the post-route repair routes every signal net again (108 minutes at 14 threads in run routed-1.0.1) and lost 18 ps of hold at FF in doing so; the Liberty models leave OCV derates and output hold out (view check report); sign-off's DRC ran 68 of 340 windows; the target check timed parasitics annotated straight after extraction until commit cd452b1, so the insertion delay, skew and margin figures of records before run routed-release are low.
+- Release 1.0 is made: `signoff run --release` gave SIGNOFF PASS on both configurations from clean clones beside the locked limits, on the same databases as the record runs. The base (`signoff/dba_engine.toml`, clone of commit c9524c2, run release-base) passed 29 checks, with the lock and the record, and its own checks passed again. The ECO revision (`signoff/dba_engine_eco.toml`, clone of commit f32fc9f, run release-eco) passed 30 checks. The deliverables and how to rebuild them are in the release note (`doc/release.rst`). `eco/route.tcl`, which routed every signal net in release 1.0's round (commit 5808f5e), stays in the tree and runs only with `ECO_ROUTE=route`.
 
 ## Layout of the repository
 
@@ -96,22 +130,25 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, coverage and lock check through `signoff`, the flow through global placement with its own checks, `signoff run --early` on the placed database, the place check and its bad cases, the scan shift simulation's and the four-state reset simulation's bad cases |
+| `make ci` | the test command: bench, mutants, coverage and lock check through `signoff`, the flow through global placement with its own checks, `signoff run --early` on the placed database, the place check, the footprint check and their bad cases, the scan shift simulation's and the four-state reset simulation's bad cases |
 | `make bench` | `signoff run signoff/dba_engine.toml --only lock,design,bench,mutants,coverage` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make route-repair`, `make slew-swap`, `make final` | the flow stages, to GDS; a stage reruns only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make route-repair`, `make route-hold`, `make slew-swap`, `make final` | the flow stages, to GDS; a stage reruns only when the content of its inputs changes |
 | `make place-check`, `make check-cases` | the floorplan and scan check and its bad inputs |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim`, `make scan-sim-cases` | shift simulation through all 16 chains of a placed or routed netlist, and its bad inputs |
 | `make xreset`, `make xreset-cases` | four-state reset simulation in Icarus (no control output unknown after reset), and its bad inputs |
-| `make target-check` | insertion delay, skew, SLVT share and endpoints under 50 ps of the routed database, at each corner |
+| `make target-check` | insertion delay and skew over all sinks and over register clock pins alone, cell area, SLVT share, endpoints under 50 ps and hold cells on paths under 100 ps of setup slack, at each corner |
 | `make route-repair` | post-route repair: register clock-pin slew, data slew and hold at 10 ps margin on extracted wires, then every signal net routed again from its guides, and fill (`flow/route_repair.tcl`) |
 | `make slew-swap` | SLVT twins for the LVT drivers of nets within 5% of a slew limit on extracted wires, with footprint, pins and wires kept (`flow/slew_swap.tcl`) |
-| `make hold-buffers` | hold buffers of a routed database by the endpoint class that they feed |
+| `make route-hold` | hold round at 1.30 ns on the repaired database: hold cells where hold is under 10 ps at FF, the clock tree kept, only the changed nets routed beside every other wire (`eco/repair.tcl`, `eco/route_changed.tcl`) |
+| `make hold-buffers` | hold buffers of a database by the endpoint class that they feed and by the stage whose database first holds them |
+| `make footprint-check`, `make footprint-cases` | the LEF abstract's outline and pins against release 1.0's record, and its bad inputs |
 | `make views`, `make views FLOW_VARIANT=eco` | the hand-off views of a routed revision in `build/views/<variant>/`: GDS, LEF abstract, netlists with and without supplies, SPEF, the `func` and `shift` SDC, and Liberty timing models at SS, TT and FF |
 | `make views-gds`, `views-lef`, `views-verilog`, `views-spef`, `views-sdc`, `views-liberty` | one kind of view |
 | `make view-check`, `make view-check-cases` | the LEF abstract and the SS and FF models against the routed database and its flat port timing, and their bad inputs |
-| `make eco`, `make eco-equiv`, `make eco-signoff` | the ECO round at 1.25 ns on the base's repaired database (`make eco-timing`), its final report and GDS, its equivalence run and the ECO revision's sign-off |
+| `make eco`, `make eco-equiv`, `make eco-signoff` | the ECO round at 1.25 ns on the base's database after its hold round (`make eco-timing`), its final report and GDS, its equivalence run and the ECO revision's sign-off |
+| `make eco-clock-wires`, `make eco-wire-cases`, `make eco-cases` | the ECO revision's clock wires against the base's; the bad inputs of the wire comparison, the clock wire check and the touched count |
 | `make signoff-base` | rebuilds the base to GDS, then runs `signoff run signoff/dba_engine.toml` in full and the own checks on it (`scripts/signoff_all.sh`) |
-| `make signoff` | `make signoff-base`, then the ECO revision to GDS, `signoff run signoff/dba_engine_eco.toml` in full and the own checks on it at 1.25 ns |
+| `make signoff` | `make signoff-base`, then the ECO revision to GDS, `signoff run signoff/dba_engine_eco.toml` in full and the own checks on it at 1.25 ns, the clock wire check among them |
 
 `NUM_CORES` (default 8) sets the flow's threads up to global placement, the clock tree and global routing; detailed routing (`ROUTE_CORES`), the post-route repair and slew swap (`REPAIR_CORES`) and the ECO round (`ECO_THREADS`) use 14, one routing at a time under a lock. Runs repeat exactly at a fixed thread count. Build results go to `build/`, which is not committed. The routed layout picture is drawn from the GDS by `klayout -zz -r scripts/gds_image.py -rd gds=FILE -rd image=PNG`.
