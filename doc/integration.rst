@@ -250,7 +250,7 @@ The shift constraints (``constraints/shift.sdc``) describe the tester:
 - ``scan_en`` is held at 1.
 - All inputs and outputs have a budget of 2.0 ns outside, counted from the mean clock arrival as in functional mode.
 - Setup uncertainty is 60 ps and hold uncertainty 10 ps on both clocks.
-- No hold is checked from the registers that launch a handshake crossing (``u_ahb.req*``, ``u_cfg.ack*``, ``u_cfg.core_ready*``) to the other clock, because with ``scan_en`` at 1 the D inputs that take the handshake load nothing.
+- No hold is checked from the registers that launch a handshake crossing (``u_ahb.req*``, ``u_cfg.ack*`` and the core's ready register, ``init_done`` in the RTL, which synthesis names ``u_cfg.core_ready$_SDFF_PP0_`` after its alias) to the other clock, because with ``scan_en`` at 1 the D inputs that take the handshake load nothing.
 - Both reset inputs are bounded to one shift period with no hold check, because the tester holds them inactive.
 
 The chain links, the lockup latch links included, keep their hold checks. ``scan_en`` reaches its 15,455 loads through a buffer tree of its own. In functional mode ``scan_en`` is held at 0 by case analysis.
@@ -362,8 +362,11 @@ The AHB-Lite slave decodes a 64 KiB window (``ahb_haddr[15:0]``) and accepts onl
    * - 0x6040 to 0x607C
      - non-assured budget of each lane and port (lanes 2 and 3 read 0)
      - RW
-   * - 0x6100 to 0x613C
+   * - 0x6100 to 0x6120
      - 32-bit saturating event counters
+     - RO
+   * - 0x6130 to 0x613C
+     - 32-bit saturating framer drop counter of each port
      - RO
 
 After a core reset the lanes clear their memories in 256 cycles, and ``STATUS.ready`` is set when they have finished. Every T-CONT is then disabled until software writes its SLA entry. With two lanes a pass takes 1,024 cycles.
@@ -393,7 +396,7 @@ The ECO revision is the base revision's routed database after timing ECO rounds 
      - ``eco``
    * - Layout
      - synthesis to GDS
-     - the base layout with new, resized and moved standard cells, and the nets of their pins routed again
+     - the base layout with new, resized and moved standard cells; in release 1.0 every signal net, the clock nets included, was routed again
 
 The ECO makes one round, whose repairs run in this order:
 
@@ -416,7 +419,7 @@ The ECO makes one round, whose repairs run in this order:
      - SLVT twins for the LVT drivers of pins over 304 ps at SS on the extracted wires
      - 5% under the 0.32 ns limit
 
-The hold margin is smaller than the setup margin because the base's post-route repair already leaves every endpoint just above its own 10 ps hold margin, and no hold budget follows the period. After the repairs, the round takes the wires off every signal net and routes them all again from their global-route guides, as the base's post-route repair does. At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's repaired database before the slew swap (``5_4_route_repair.odb``), whose swap found nothing to change in run routed-release. On that database the round found -7.9 ps of setup slack at 1.25 ns at SS and +2.7 ps of hold slack at FF before repair. With its margins it repaired 21 slew misses (20 buffers), 4 setup endpoints (2 size-ups, 3 Vt swaps) and 14 hold endpoints (11 buffers), and its estimate after repair read +53.0 ps of setup slack at SS and +8.3 ps of hold slack at FF. Routed again, it read +53.5 ps of setup slack at SS and +7.9 ps of hold slack at FF, the slew swap found no pin over 304 ps, and the round touched 33 of the base's 70,697 instances (0.05%): 31 added and 2 resized. The touched count runs after routing and the slew swap.
+The hold margin is smaller than the setup margin because the base's post-route repair already leaves every endpoint just above its own 10 ps hold margin, and no hold budget follows the period. After the repairs, release 1.0's round took the wires off every signal net and routed them all again from their global-route guides, as the base's post-route repair does. That included the clock nets, which are routed as signal nets on M4 to M7, so although no clock cell changed, the clock wires did: the mean ``core_clk`` insertion at SS moved from 471.5 to 473.1 ps and the port skew from 43.6 to 44.0 ps (Clock figures). From release 1.0.1 on, the round keeps the clock nets, their buffers and their wires, routes only the nets whose pins or cells changed, and its sign-off compares every clock net's wires with the base's (own check ``clock-wires``). At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's repaired database before the slew swap (``5_4_route_repair.odb``), whose swap found nothing to change in run routed-release. On that database the round found -7.9 ps of setup slack at 1.25 ns at SS and +2.7 ps of hold slack at FF before repair. With its margins it repaired 21 slew misses (20 buffers), 4 setup endpoints (2 size-ups, 3 Vt swaps) and 14 hold endpoints (11 buffers), and its estimate after repair read +53.0 ps of setup slack at SS and +8.3 ps of hold slack at FF. Routed again, it read +53.5 ps of setup slack at SS and +7.9 ps of hold slack at FF, the slew swap found no pin over 304 ps, and the round touched 33 of the base's 70,697 instances (0.05%): 31 added and 2 resized. The touched count runs after routing and the slew swap.
 
 Hand-off views
 --------------

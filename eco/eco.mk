@@ -27,8 +27,8 @@ ECO_SIGNOFF_ARGS ?=
 # for (empty for a database made elsewhere). The base's final stage writes the same cells and wires to
 # 6_final.odb, which the ECO sign-off's frozen checks read as the start; starting here lets the round
 # run beside the base's final report and sign-off.
-ECO_BASE ?= $(RESULTS)/5_4_route_repair.odb
-ECO_BASE_STAMP ?= $(STAMPS)/repair-$(REPAIR_HASH)
+ECO_BASE ?= $(RESULTS)/5_4_route_hold.odb
+ECO_BASE_STAMP ?= $(STAMPS)/hold-$(HOLD_HASH)
 
 ECO_DESIGN := $(WORK)/results/asap7/dba_engine
 ECO_STAMPS := $(WORK)/stamps/eco
@@ -38,7 +38,7 @@ ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.
   flow/route_pre.tcl constraints/func.sdc constraints/common.sdc
 
 # Round hash: it chains the base's repair hash, so a new base reruns the round
-ECO_TIMING_HASH := $(call chain_hash,$(REPAIR_HASH) timing $(ECO_ROUTE) $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+ECO_TIMING_HASH := $(call chain_hash,$(HOLD_HASH) timing $(ECO_ROUTE) $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
   $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLVT_LIMIT) $(ECO_TOUCH_LIMIT) $(abspath $(ECO_BASE)),$(ECO_FILES))
 ECO_FINAL_HASH := $(call chain_hash,$(ECO_TIMING_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
 
@@ -58,7 +58,7 @@ mkdir -p $(ECO_DESIGN)/eco_$(1) $(dir $(ECO_LOCK))
 ECO_INPUT=$(abspath $(2)) ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb ECO_REPAIRS='$(3)' \
   ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLVT_LIMIT=$(ECO_SLVT_LIMIT) \
-  ECO_THREADS=$(ECO_THREADS) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair
+  ECO_THREADS=$(ECO_THREADS) ECO_CLOCK_KEEPOUT=1 $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair
 ECO_INPUT=$(abspath $(2)) ECO_REPAIRED=$(ECO_DESIGN)/eco_$(1)/5_eco_repaired.odb \
   ECO_OUTPUT=$(ECO_DESIGN)/eco_$(1)/6_final.odb ECO_PERIOD_PS=$(ECO_PERIOD_PS) ECO_THREADS=$(ECO_THREADS) \
   flock $(ECO_LOCK) $(call eco_orfs,eco_$(1)) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_ROUTE).tcl RUN_LOG_NAME_STEM=eco_route
@@ -72,7 +72,7 @@ ECO_START=$(abspath $(2)) ECO_BASE=$(abspath $(ECO_BASE)) ECO_OUTPUT=$(ECO_DESIG
 mkdir -p $(ECO_STAMPS) && touch $@
 endef
 
-.PHONY: eco eco-timing eco-equiv eco-signoff eco-cases eco-wire-cases
+.PHONY: eco eco-timing eco-equiv eco-signoff eco-cases eco-wire-cases eco-clock-wires
 
 # One round repairs slew and capacitance, then setup at the ECO's period, then hold, and routes the
 # changed nets (ECO_ROUTE). A further round would start from eco_timing/6_final.odb in the same way.
@@ -107,7 +107,12 @@ eco-signoff: eco
 eco-cases:
 	eco/run_cases.sh $(ECO_BASE)
 
-# Bad inputs for the count of nets whose wires differ from the base, on the round's result
+# Clock nets' wires of the ECO revision against the base's, which the round keeps
+eco-clock-wires: eco
+	$(OPENROAD) -python -exit -no_splash eco/wire_diff.py --clock $(RESULTS)/6_final.odb $(ECO_DESIGN)/eco/6_final.odb
+
+# Bad inputs for the count of nets whose wires differ from the base and for the clock wire check, on the
+# round's result
 eco-wire-cases:
 	eco/wire_diff_cases.sh $(abspath $(ECO_BASE)) $(ECO_DESIGN)/eco_timing/6_final.odb \
 	  $(WORK)/reports/asap7/dba_engine/eco_timing/route_changed_nets.txt

@@ -53,6 +53,24 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep the clock tree: its nets and the buffers and inverters that drive them are not touched, so that
+# no clock net changes its pins and the route keeps every clock wire (eco/route_changed.tcl). Registers
+# and clock gates stay free, since a do-not-touch cell stops hold repair at its output (RSZ-3009) and
+# slew repair at its inputs (RSZ-3006). They are barred cells (SDF*, ICG*), so no repair resizes them.
+set clock_nets [eco_clock_nets $block [eco_setting ECO_CLOCK_PORTS "core_clk ahb_hclk"]]
+set clock_cells [dict create]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set inst [$iterm getInst]
+      $inst setDoNotTouch 1
+      dict set clock_cells [$inst getName] 1
+    }
+  }
+}
+puts "ECO repair: [llength $clock_nets] clock nets and the [dict size $clock_cells] buffers and inverters that drive them kept as they are"
+
 # Bar the flow's cells, the hold cells among them, until hold repair
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -112,7 +130,53 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO repair: legalizing $movable new or resized cells, [llength $locked] cells locked"
+
+# Keep new and resized cells from under the clock wires on M1 and M2, which the route holds. A slew
+# buffer legalized under a leaf's M2 wire left its output pin no access (a short with the held clock
+# net in every attempt of the first engine round). The ECO round sets ECO_CLOCK_KEEPOUT; the base's
+# hold round runs without it.
+set blockages {}
+if {[eco_setting ECO_CLOCK_KEEPOUT 0]} {
+  set tech [$block getTech]
+  set keepout [expr {[[$tech findLayer M2] getSpacing]}]
+  set clock_layers [list [$tech findLayer M1] [$tech findLayer M2]]
+  set via_half [expr {[[$tech findLayer M2] getWidth] / 2 + $keepout}]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  foreach net $clock_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          if {[[$via getBottomLayer] getName] ni {M1 M2}} {
+            continue
+          }
+          set point [odb::dbWirePathShape_point_get $item]
+          set box [list [expr {[$point getX] - $via_half}] [expr {[$point getY] - $via_half}] \
+            [expr {[$point getX] + $via_half}] [expr {[$point getY] + $via_half}]]
+        } elseif {[$shape getTechLayer] in $clock_layers} {
+          set box [list [expr {[$shape xMin] - $keepout}] [expr {[$shape yMin] - $keepout}] \
+            [expr {[$shape xMax] + $keepout}] [expr {[$shape yMax] + $keepout}]]
+        } else {
+          continue
+        }
+        lappend blockages [odb::dbBlockage_create $block {*}$box]
+      }
+    }
+  }
+  puts "ECO repair: [llength $blockages] placement blockages over the clock wires on M1 and M2"
+}
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -151,11 +215,10 @@ foreach net [$block getNets] {
 }
 puts "ECO repair: [dict size $moved_cells] existing cells moved or changed footprint, $rerouted nets changed"
 
-# Take the wires off every signal net, so that the router routes them all from their guides. Asked to
-# route only the changed nets beside the others' wires in a fresh session, it counted about a million
-# violations in its first pass and did not converge (trials on the base's routed database). From
-# guides alone it routes as the flow's own detailed routing does, and the unchanged nets keep the
-# flow's guides.
+# Take the wires off every signal net before the incremental global route, which then keeps the
+# unchanged nets' guides. eco/route_changed.tcl (ECO_ROUTE=route_changed) copies the unchanged nets'
+# wires, the clock nets' among them, back from the start database and routes only the changed nets;
+# eco/route.tcl (ECO_ROUTE=route) routes every signal net from its guides.
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue

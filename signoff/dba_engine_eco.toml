@@ -69,7 +69,7 @@ reason = "a hint needs only the frame of its slot time, bits 25:10 of the field,
 # Clock-domain crossings between the AHB-Lite slave and the core registers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req", "u_cfg.ack", "u_cfg.core_ready"]
+from = ["u_ahb.req", "u_cfg.ack", "u_cfg.core_ready$_SDFF_PP0_"]
 reason = "levels of the four-phase request and acknowledge handshake, and the core's ready level, each into a two-stage synchronizer"
 
 [[crossing]]
@@ -86,4 +86,4 @@ reason = "held by the core while ack is high; the slave takes them only once its
 scheme = "reset"
 from = ["core_rst_n", "ahb_hreset_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in each clock domain"
+reason = "each reset pin is taken, on both edges, through a two-flop synchronizer in each clock domain, whose output is a synchronous reset"
