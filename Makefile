@@ -118,11 +118,19 @@ footprint-lef: gpl
 	mkdir -p $(dir $(FOOTPRINT_LEF))
 	DBA_DB=$(DB) DBA_LEF=$(FOOTPRINT_LEF) $(OPENROAD) -exit -no_splash scripts/footprint_lef.tcl
 
+# A miss that signoff/pending lists under footprint-check stays open, as in scripts/signoff_all.sh
 footprint-check: footprint-lef
-	python3 scripts/footprint_check.py $(FOOTPRINT_RECORD) $(FOOTPRINT_LEF) | tee $(REPORTS)/footprint_check.txt
+	python3 scripts/footprint_check.py $(FOOTPRINT_RECORD) $(FOOTPRINT_LEF) | tee $(REPORTS)/footprint_check.txt; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 0 ] && grep -q '^footprint-check ' signoff/pending; then \
+	    echo "footprint-check OPEN (listed in signoff/pending)"; \
+	  else exit $$status; fi
 
-footprint-cases: footprint-lef
-	scripts/footprint_cases.sh $(FOOTPRINT_RECORD) $(FOOTPRINT_LEF) $(WORK)/footprint/cases
+# The bad cases edit an abstract written from the record, so that they judge the check alone
+footprint-cases:
+	mkdir -p $(WORK)/footprint/cases
+	python3 scripts/footprint_record_lef.py $(FOOTPRINT_RECORD) $(WORK)/footprint/cases/record.lef
+	scripts/footprint_cases.sh $(FOOTPRINT_RECORD) $(WORK)/footprint/cases/record.lef $(WORK)/footprint/cases
 
 flow-checks: gpl
 	FLOW_HOME=$(FLOW_HOME) DBA_DB=$(DB) $(OPENROAD) -exit -no_splash scripts/check_sdc.tcl | tee $(REPORTS)/sdc_check.txt

@@ -18,7 +18,7 @@ if [ ! -s "$good" ]; then
   exit 1
 fi
 mkdir -p "$work"
-rm -f "$work"/*.lef "$work"/*.log
+find "$work" -maxdepth 1 \( -name "*.lef" -o -name "*.log" \) ! -path "$good" -delete
 
 # Pick the first signal pin with a port on M4, the first layer of the west and east edges
 pin=$(awk '$1 == "PIN" {name = $2; use = ""}

@@ -12,7 +12,7 @@ Later commits carry release 1.0.1, the RTL of commit f73d3d7 laid out again on t
 
 The RTL was frozen at commit 1ff6269 and has changed twice since, each time for a failing test of the locked testbench. Commit e9dbdfe (release 1.0) keeps the read response through a core reset, so that a read caught by the reset never ends OKAY with 0. Commit f73d3d7 (release 1.0.1) ages the tag of a report that a pass used through the read bypass (DBA engine interface, Reconciliation, step 7), and puts a port into discard at once when a pass start copies a `READY_WAIT` below the cycles that its structure has already waited (DBA engine interface, Framer wait). Any further RTL change needs a reason from a report, a review finding or a failing test.
 
-The outline of release 1.0 is pinned in the flow from commit eecf1ff: a core of 330.588 x 88.020 um from (1.080, 2.160) um and a die of 332.748 x 92.340 um (30,726 um2, within its limit of 30,766 um2), 0.432 um narrower than the 333.180 x 92.340 um of the freeze. The footprint check holds the LEF abstract's outline and every pin to release 1.0's record (`signoff/footprint-1.0.json`). With the RTL of commit f73d3d7 synthesis gives 61,253 cells of 9,814.5 um2 with scan flops, 52.39% of the free area against the target of 52%.
+The outline of release 1.0 is pinned in the flow from commit eecf1ff: a core of 330.588 x 88.020 um from (1.080, 2.160) um and a die of 332.748 x 92.340 um (30,726 um2, within its limit of 30,766 um2), 0.432 um narrower than the 333.180 x 92.340 um of the freeze. The footprint check holds the LEF abstract's outline and every pin to release 1.0's record (`signoff/footprint-1.0.json`). With the RTL of commit f73d3d7 it finds the outline unchanged and 402 pins moved along the north and south edges (Open items). With the RTL of commit f73d3d7 synthesis gives 61,253 cells of 9,814.5 um2 with scan flops, 52.39% of the free area against the target of 52%.
 
 ## Targets and results
 
@@ -74,6 +74,7 @@ Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's floorpla
 | Base figure | Requirement | Release 1.0.1 | Release 1.0 |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | FAIL on `routing` only: 27 checks passed, 9 markers (OPEN with the pending row) | PASS |
+| Footprint against release 1.0 | outline and pins kept | outline, east and west pins kept; 402 of 719 pins moved by 0.048 to 0.192 um along the north and south edges (open) | the record |
 | Setup WNS in `func` | met at 1.30 ns | +84.3 ps SS, +195.8 ps TT, +219.9 ps FF; `shift` +4,868.8, +4,887.9, +4,899.8 ps; TNS 0 | +42.1, +201.0, +223.4 ps |
 | Hold WNS, both modes | met at every corner | +21.3 ps SS, +14.3 ps TT, +9.9 ps FF | +19.9, +12.4, +2.7 ps |
 | Port skew `core_clk` | within 65 ps | 48.3 ps SS, 34.9 ps TT, 26.9 ps FF; port registers at 427.1 ps mean at SS | 43.6, 35.4, 29.6 ps |
@@ -99,6 +100,7 @@ The ECO round's first run on this base (ECO scripts of commit ba0d669) repaired 
 ## Open items
 
 - Release 1.0.1's base is not signed off: 9 spacing markers between nets that its hold round routed and nets whose wires it held (pending row `dba_engine:routing`). The changed-net route (`eco/route_changed.tcl`) needs a design-rule check of its own after the held nets are given back, with the nets of each marker routed again, and the hold round and the sign-off then run again.
+- Release 1.0.1's footprint: its floorplan moved 402 of the 719 pins of release 1.0 along the north and south edges by 0.048 to 0.192 um (pending row `footprint-check`), because the logic columns between the macros, and with them the inner register-file columns that bound those pin spans, still follow each bay's share of the synthesized area. The outline, the east and west pins and the layers are unchanged. The columns need pinning to release 1.0's places, and the base laying out again.
 - Release 1.0.1's ECO revision is not built: the round with the clock-wire keep-out (commit 2feba2b) had not ended when these records were written, so its route, sign-off, clock wire check, equivalence run and views are not shown. The clock wire check itself is shown passing and failing on ORFS's gcd only (run eco-clock-wires-small).
 - Hold buffers: 6,834 on 15,191 flops (45.0%) in release 1.0.1's base and 5,997 (39.5%) in release 1.0, over the plan's aim of a third (pending row `hold-buffers`).
 - The report bounds of the interface specification (reports to one T-CONT from different ports accepted 25 or more cycles apart stay in order; the lead with other reports for the lane is at most 32 cycles) are derived from the report queues by hand. A bounded formal run on the intake found nothing beyond them within about 40 cycles of reset, the full proof timed out, and the bench does not test either bound.
@@ -142,7 +144,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make slew-swap` | SLVT twins for the LVT drivers of nets within 5% of a slew limit on extracted wires, with footprint, pins and wires kept (`flow/slew_swap.tcl`) |
 | `make route-hold` | hold round at 1.30 ns on the repaired database: hold cells where hold is under 10 ps at FF, the clock tree kept, only the changed nets routed beside every other wire (`eco/repair.tcl`, `eco/route_changed.tcl`) |
 | `make hold-buffers` | hold buffers of a database by the endpoint class that they feed and by the stage whose database first holds them |
-| `make footprint-check`, `make footprint-cases` | the LEF abstract's outline and pins against release 1.0's record, and its bad inputs |
+| `make footprint-check`, `make footprint-cases` | the LEF abstract's outline and pins against release 1.0's record (a miss listed in `signoff/pending` stays open), and its bad inputs, edited from an abstract that `scripts/footprint_record_lef.py` writes from the record |
 | `make views`, `make views FLOW_VARIANT=eco` | the hand-off views of a routed revision in `build/views/<variant>/`: GDS, LEF abstract, netlists with and without supplies, SPEF, the `func` and `shift` SDC, and Liberty timing models at SS, TT and FF |
 | `make views-gds`, `views-lef`, `views-verilog`, `views-spef`, `views-sdc`, `views-liberty` | one kind of view |
 | `make view-check`, `make view-check-cases` | the LEF abstract and the SS and FF models against the routed database and its flat port timing, and their bad inputs |
