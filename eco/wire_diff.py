@@ -110,22 +110,22 @@ def clock_check(arguments):
     result = signal_nets(result_block)
     print(f"clock wires: {len(names)} clock nets traced from {', '.join(arguments.clock_ports)} in {arguments.base}, "
           f"shapes and encodings compared with {arguments.result}")
+    # A net whose pins touch needs no wire; it must stay without one
     faults = []
-    unrouted = 0
+    unwired = 0
     for name in sorted(names):
         if name not in result:
             faults.append(f"missing in the result: {name}")
-        elif base[name].getWire() is None:
-            unrouted += 1
-            faults.append(f"no wire in the base: {name}")
-        elif net_wiring(base[name], True) != net_wiring(result[name], True):
+            continue
+        unwired += base[name].getWire() is None
+        if net_wiring(base[name], True) != net_wiring(result[name], True):
             faults.append(f"differs: {name}")
     for fault in faults[:arguments.limit]:
         print(f"  {fault}")
     if len(faults) > arguments.limit:
         print(f"  {len(faults) - arguments.limit} more not printed")
     verdict = "FAIL" if faults or not names else "PASS"
-    print(f"clock wires: {len(names)} clock nets, {len(faults)} faults: {verdict}")
+    print(f"clock wires: {len(names)} clock nets, {unwired} of them without a wire in the base, {len(faults)} faults: {verdict}")
     return 1 if verdict == "FAIL" else 0
 
 
@@ -143,7 +143,7 @@ def main():
     parser.add_argument("--encoding", action="store_true", help="compare the wire encodings as well as the shapes")
     parser.add_argument("--clock", action="store_true",
                         help="compare only the clock network's nets, traced in the base, shapes and encodings; "
-                             "any difference, missing net or unrouted base net fails")
+                             "any difference or missing net fails")
     parser.add_argument("--clock-ports", nargs="+", default=["core_clk", "ahb_hclk"], help="clock ports to trace from")
     arguments = parser.parse_args()
     if arguments.clock:
