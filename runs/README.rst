@@ -27,15 +27,15 @@ Each row is one flow run that decided something. Timing is at the slow corner in
      - 0 from the router; 9 in sign-off
      - 11,135
    * - eco-1.0.1
-     - ba0d669, then 2feba2b
+     - 2feba2b (first run ba0d669)
      - 2
-     - ECO round at 1.25 ns on routed-1.0.1: first run stopped in routing (1 short against a held clock wire); second run with the clock-wire keep-out not ended at these records
-     - +65.5 (1.25 ns, estimate after repair)
+     - ECO round at 1.25 ns on routed-1.0.1, GDS, full sign-off (signoff-eco-1.0.1: SIGNOFF FAIL on routing, 23 markers); the first run stopped in routing on a held clock wire
+     - +65.2 (1.25 ns)
      - 0
-     - +9.9 (FF, estimate)
+     - +9.7 (FF, both modes)
      - 0
-     - 1 (first run, third attempt)
-     - 22 cells new or resized
+     - 0 from the router; 23 in sign-off
+     - 11,138 (22 cells touched)
    * - eco-clock-wires-small
      - fd4ef84
      - not the engine
@@ -209,6 +209,6 @@ Each row is one flow run that decided something. Timing is at the slow corner in
 
 The hold figures are before hold repair, which the flow makes after the clock tree.
 
-Records: ``routed-1.0.1.rst`` (the base of release 1.0.1 from an empty build, with its hold round), ``signoff-1.0.1.rst`` (its full sign-off, FAIL on routing), ``eco-1.0.1.rst`` (the ECO round on that base, stopped in routing, and its mend), ``eco-clock-wires-small.rst`` (the clock nets held through the ECO route, and the clock wire check, on gcd), ``rebuild-release.rst`` (the base built again from an empty build, to the post-route repair), ``eco-changed-nets.rst`` (the ECO round routing only the changed nets, stopped), ``trial-pinned-outline.rst`` (the outline of the freeze pinned, to the clock tree), ``routed-release.rst`` (the base revision from an empty build with the RTL of commit e9dbdfe, through every stage to GDS), ``signoff-release.rst`` (its full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-release-paths.txt``), ``eco-release.rst`` (the ECO round at 1.25 ns on that base), ``signoff-eco-release.rst`` (the ECO revision's full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-eco-release-paths.txt``), ``routed-repair.rst`` (post-route repair of clock-pin slew, data slew and hold on extracted wires, every net routed again from its guides, and the slew swap), ``signoff-repair.rst`` (its full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-repair-paths.txt``, written by ``scripts/path_excerpt.py``), ``routed-shared-bay.rst`` (shared SRAM bays, halved M5 straps, balanced clock gates, scan chains reordered by leaf, routed to zero violations), ``signoff-shared-bay.rst`` (its full sign-off), ``routed-clock-leaves.rst`` (the clock leaves moved and split, with its sign-off timing), ``routed-clock-layers.rst`` (the frozen RTL to GDS again, with short supply via stacks and the clock settings), ``signoff-routed-clock-layers.rst`` (its full sign-off), ``signoff-shift-bounds.rst`` (the shift constraints' crossing bounds, timed on the layout of routed-two-lanes), ``routed-two-lanes.rst`` (placement to GDS of the frozen RTL), ``signoff-routed-two-lanes.rst`` (its full sign-off, with every miss), ``placement-no-fences.rst`` and ``route-two-lanes.rst`` (fences removed, global-route layer adjustment), ``cts-two-lanes-hung.rst`` (macro clocks and hold cells), ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter), ``cts-two-lanes.rst`` (macro clock latency and hold) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``routed-1.0.1.png`` (drawn from the GDS), ``routed-1.0.1-units.png`` (routed cells by unit) and ``routed-1.0.1-congestion.png`` (the flow's congestion map, scaled down), ``routed-release.png`` (drawn from the GDS), ``routed-release-units.png`` (routed cells by unit) and ``routed-release-congestion.png`` (the flow's congestion map, scaled down), ``routed-repair.png`` (drawn from the GDS) and ``routed-repair-units.png`` (routed cells by unit), ``routed-shared-bay.png`` (drawn from the GDS), ``routed-shared-bay-units.png`` (routed cells by unit with halos and pin edges, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py``) and ``routed-shared-bay-congestion.png`` (the flow's congestion map, scaled down), ``routed-clock-leaves.png``, ``routed-clock-layers.png`` and ``routed-two-lanes.png``, drawn from the GDS by ``scripts/gds_image.py``; ``placement-four-lanes.png``, ``placement-two-lanes.png`` and ``placement-no-fences.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
+Records: ``routed-1.0.1.rst`` (the base of release 1.0.1 from an empty build, with its hold round), ``signoff-1.0.1.rst`` (its full sign-off, FAIL on routing), ``eco-1.0.1.rst`` (the ECO round on that base: the first run stopped in routing, the mended run and its sign-off, FAIL on routing), ``eco-clock-wires-small.rst`` (the clock nets held through the ECO route, and the clock wire check, on gcd), ``rebuild-release.rst`` (the base built again from an empty build, to the post-route repair), ``eco-changed-nets.rst`` (the ECO round routing only the changed nets, stopped), ``trial-pinned-outline.rst`` (the outline of the freeze pinned, to the clock tree), ``routed-release.rst`` (the base revision from an empty build with the RTL of commit e9dbdfe, through every stage to GDS), ``signoff-release.rst`` (its full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-release-paths.txt``), ``eco-release.rst`` (the ECO round at 1.25 ns on that base), ``signoff-eco-release.rst`` (the ECO revision's full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-eco-release-paths.txt``), ``routed-repair.rst`` (post-route repair of clock-pin slew, data slew and hold on extracted wires, every net routed again from its guides, and the slew swap), ``signoff-repair.rst`` (its full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-repair-paths.txt``, written by ``scripts/path_excerpt.py``), ``routed-shared-bay.rst`` (shared SRAM bays, halved M5 straps, balanced clock gates, scan chains reordered by leaf, routed to zero violations), ``signoff-shared-bay.rst`` (its full sign-off), ``routed-clock-leaves.rst`` (the clock leaves moved and split, with its sign-off timing), ``routed-clock-layers.rst`` (the frozen RTL to GDS again, with short supply via stacks and the clock settings), ``signoff-routed-clock-layers.rst`` (its full sign-off), ``signoff-shift-bounds.rst`` (the shift constraints' crossing bounds, timed on the layout of routed-two-lanes), ``routed-two-lanes.rst`` (placement to GDS of the frozen RTL), ``signoff-routed-two-lanes.rst`` (its full sign-off, with every miss), ``placement-no-fences.rst`` and ``route-two-lanes.rst`` (fences removed, global-route layer adjustment), ``cts-two-lanes-hung.rst`` (macro clocks and hold cells), ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter), ``cts-two-lanes.rst`` (macro clock latency and hold) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``routed-1.0.1.png`` (drawn from the GDS), ``routed-1.0.1-units.png`` (routed cells by unit) and ``routed-1.0.1-congestion.png`` (the flow's congestion map, scaled down), ``routed-release.png`` (drawn from the GDS), ``routed-release-units.png`` (routed cells by unit) and ``routed-release-congestion.png`` (the flow's congestion map, scaled down), ``routed-repair.png`` (drawn from the GDS) and ``routed-repair-units.png`` (routed cells by unit), ``routed-shared-bay.png`` (drawn from the GDS), ``routed-shared-bay-units.png`` (routed cells by unit with halos and pin edges, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py``) and ``routed-shared-bay-congestion.png`` (the flow's congestion map, scaled down), ``routed-clock-leaves.png``, ``routed-clock-layers.png`` and ``routed-two-lanes.png``, drawn from the GDS by ``scripts/gds_image.py``; ``placement-four-lanes.png``, ``placement-two-lanes.png`` and ``placement-no-fences.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
 
-``signoff.csv`` is generated: ``signoff run signoff/dba_engine.toml --record`` writes it, and the sign-off's ``record`` check compares later runs with it. Its ``dba_engine`` rows were written by run signoff-1.0.1 (the base of release 1.0.1) and its ``dba_engine_eco`` rows by run signoff-eco-release (the ECO revision of release 1.0); the file at commit b20de11 holds release 1.0's rows for both.
+``signoff.csv`` is generated: ``signoff run signoff/dba_engine.toml --record`` writes it, and the sign-off's ``record`` check compares later runs with it. Its ``dba_engine`` rows were written by run signoff-1.0.1 and its ``dba_engine_eco`` rows by run signoff-eco-1.0.1 (release 1.0.1); the file at commit b20de11 holds release 1.0's rows.

@@ -34,4 +34,37 @@ With ``ECO_CLOCK_KEEPOUT``, which the ECO round sets, ``eco/repair.tcl`` puts a 
 
 The one violation of the second run's first attempt is a short on M2 between the routed net ``net15527`` and the held data net ``_009415_``, which the second attempt releases to the router. No clock net was in a violation.
 
-@@SECOND@@
+The second attempt routed the 48 nets clean:
+
+.. code-block:: text
+
+   ECO route of changed nets: attempt 2 routed 48 nets in 5.2 min of detailed routing, 0 violations, 0 opens, 7.1 min in this session
+   wire diff: 72653 nets compared, 31 differ, 0 only in the base, 17 only in the result; 0 outside the 48 allowed nets: PASS
+   ECO route of changed nets: done in attempt 2, other wires kept, 16.4 min in all
+   ECO timing, routed, slow: setup WNS 65.2 ps TNS 0.0 ps, hold WNS 21.1 ps TNS 0.0 ps
+   ECO timing, routed, fast: setup WNS 170.0 ps TNS 0.0 ps, hold WNS 9.7 ps TNS 0.0 ps
+   Slew swap: pass 1, 3 pins over 304 ps, 1 drivers swapped
+   touched PASS in the round: 22 of 72125 cells (0.03 %, at most 5 %), 17 added, 0 removed, 5 resized, 3 moved
+
+No clock net is among the 31 nets whose wires differ from the base. The slew swap turned one data buffer (``place7888``, BUFx2) into its SLVT twin, with its wires kept. The round took 25 minutes from the start of the repair to the touched count, against more than one and a half hours for release 1.0's round, whose routing of every signal net took 85.8 minutes.
+
+Sign-off of the ECO revision (run signoff-eco-1.0.1)
+----------------------------------------------------
+
+``scripts/signoff_all.sh`` ran ``signoff run signoff/dba_engine_eco.toml --record`` on the round's final database and GDS at 1.25 ns, and then the own checks, with the base's ``6_final.odb`` as the clock wires' reference. ``make eco-equiv``, ``make views FLOW_VARIANT=eco`` and ``make view-check FLOW_VARIANT=eco`` ran beside it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dba_engine_eco (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup WNS in ``func`` was +65.2 ps at SS, +145.8 ps at TT and +169.9 ps at FF at 1.25 ns, hold WNS +21.1, +14.3 and +9.7 ps in both modes, ``core_clk`` port skew 49.1, 35.5 and 27.4 ps (at most 62.5), clock-pin slew 46.2 ps at TT, IR drop 2.18% on VDD and 2.25% on VSS, and power 100.4 mW on the workload at TT. The frozen check found 0 changes in logic, pins, pin order, outline, clock tree and V7 to M9. ``make eco-equiv`` passed ``equiv`` and ``rtl``, with 56 of 48,803 compare points resting on 20,000 random cycles. The ECO views passed the view check (32 items, 14 not judged).
+
+The routing check found 23 markers: the base's 9, and 14 more of the same kinds (corner spacing on M2, end-of-line keep-out and spacing on M3 and M4, one metal spacing on M4), each between a net that the round routed and a held wire. ``signoff/pending`` lists them under ``dba_engine_eco:routing``.
+
+The own checks passed but one: place check, target check at 1.25 ns, scan shift simulation and four-state reset simulation. The clock wire check failed on 15 of 3,259 clock nets with ``no wire in the base``: delay-chain and leaf nets whose pins touch have no wire in the base or in the ECO revision, and the check counted a missing base wire as a fault. Commit 93b241f compares such a net like any other (it must stay without a wire), and the check then passed on the same two databases:
+
+.. code-block:: text
+
+   clock wires: 3259 clock nets, 15 of them without a wire in the base, 0 faults: PASS
+
+Every clock net of the ECO revision has the base's shapes and wire encoding, so the round kept the clock tree whole, wires included. The gcd cases of ``eco/wire_diff_cases.sh`` passed again with the mended check (10 of 10), and it still failed on all 6 clock nets of the every-net route. The cases were not run on the engine.

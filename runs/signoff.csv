@@ -16,16 +16,16 @@ dba_engine,timed_endpoints,65332
 dba_engine,wire_length_um,574832
 dba_engine_eco,bench_pass_cycles,1024
 dba_engine_eco,bench_report_credit_cycles,3
-dba_engine_eco,cell_area_um2,11022.9
+dba_engine_eco,cell_area_um2,11137.6
 dba_engine_eco,core_area_um2,29098.4
 dba_engine_eco,die_area_um2,30726
-dba_engine_eco,excepted_endpoints,300
+dba_engine_eco,excepted_endpoints,296
 dba_engine_eco,exceptions,12
-dba_engine_eco,hold_slack_ns,0.007879
+dba_engine_eco,hold_slack_ns,0.00966
 dba_engine_eco,max_delays_ns,11.25
 dba_engine_eco,period_ns,1.25
-dba_engine_eco,power_mw,100.206
-dba_engine_eco,setup_slack_ns,0.053468
-dba_engine_eco,synth_cells,60576
-dba_engine_eco,timed_endpoints,65342
-dba_engine_eco,wire_length_um,569109
+dba_engine_eco,power_mw,100.37
+dba_engine_eco,setup_slack_ns,0.065213
+dba_engine_eco,synth_cells,61253
+dba_engine_eco,timed_endpoints,65332
+dba_engine_eco,wire_length_um,574571

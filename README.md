@@ -69,7 +69,7 @@ The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run
 
 ## Release 1.0.1
 
-Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's floorplan, outline and pins, and mends the ECO round so that it keeps the clock tree's wires. The base revision was built from an empty `build/` by `make final` (run routed-1.0.1) with the flow of commit ba0d669 and signed off in run signoff-1.0.1. Every sign-off check passed but `routing`, which found 9 spacing markers where the base's hold round routed new nets beside held wires, so the base is not signed off (`signoff/pending`, row `dba_engine:routing`). The ECO revision at 1.25 ns is not built yet: its first round stopped in routing, and the mended round had not ended when these records were written (run eco-1.0.1).
+Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's floorplan, outline and pins, and mends the ECO round so that it keeps the clock tree's wires. The base revision was built from an empty `build/` by `make final` (run routed-1.0.1) with the flow of commit ba0d669 and signed off in run signoff-1.0.1. Every sign-off check passed but `routing`, which found 9 spacing markers where the base's hold round routed new nets beside held wires, so the base is not signed off (`signoff/pending`, row `dba_engine:routing`). The ECO revision at 1.25 ns was built by one round on that base (run eco-1.0.1) and signed off in run signoff-eco-1.0.1: 28 checks passed and `routing` failed on 23 markers of the same cause (pending row `dba_engine_eco:routing`), so it is not signed off either.
 
 | Base figure | Requirement | Release 1.0.1 | Release 1.0 |
 |---|---|---|---|
@@ -95,14 +95,26 @@ Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's floorpla
 
 The base's post-route repair met its 10 ps hold margin on extracted wires, but its routing of every signal net took hold at FF to -8.0 ps. A hold round at 1.30 ns (`make route-hold`, with the ECO round's scripts) then added 102 hold cells, kept the clock tree and routed only the 230 changed nets beside 72,380 held wires, which left hold at +9.9 ps. The router reads held wires as fixed special wires and does not judge end-of-line and corner spacing against them, so it counted 0 violations where sign-off found 9. The changed-net route needs its own design-rule check after the held nets are given back, with the nets of each marker routed again.
 
-The ECO round's first run on this base (ECO scripts of commit ba0d669) repaired 17 slew misses and 7 cells for setup at 1.25 ns, needed no hold cell, and held all 3,259 clock nets. A new slew buffer had been legalized under an M2 wire of a clock leaf, and its output net shorted with that held wire in all three routing attempts, since the route never releases a clock net. Commit 2feba2b keeps new and resized cells out from under the clock wires on M1 and M2 during the round's legalization.
+| ECO figure | Requirement | Release 1.0.1 | Release 1.0 |
+|---|---|---|---|
+| Instances touched | at most 5% | 22 of 72,125 (0.03%): 17 added, 5 resized, 3 moved | 33 of 70,697 |
+| Setup WNS in `func` at 1.25 ns | met | +65.2 ps SS, +145.8 ps TT, +169.9 ps FF | +53.5, +150.9, +173.4 ps |
+| Hold WNS, both modes | met | +21.1 ps SS, +14.3 ps TT, +9.7 ps FF | +19.4, +14.0, +7.9 ps |
+| Port skew `core_clk` | within 62.5 ps | 49.1 ps SS, 35.5 ps TT, 27.4 ps FF | 44.0, 35.7, 29.9 ps |
+| Frozen against the base | logic, pins, pin order, outline, clock tree, V7 to M9 | 0 changes in each | 0 changes in each |
+| Clock wires against the base (own check `clock-wires`) | every clock net kept | 3,259 of 3,259 clock nets with the base's shapes and encoding (check of commit 93b241f; the check as run in signoff-eco-1.0.1 failed on 15 nets that have no wire in either database) | every clock net routed again |
+| Nets routed by the round | the changed ones | 48 (44 changed, 4 released on M1), 72,579 held, 16.4 min | every signal net, 85.8 min |
+| Equivalence with the RTL | proved | `equiv` and `rtl` passed; 56 of 48,803 compare points on random simulation | 52 |
+| Power, IR | reported, at most 3% | 100.4 mW at TT; 2.18% VDD, 2.25% VSS | 100.21 mW; 2.19%, 2.24% |
+| Own checks, views | pass | place, target, scan shift and reset simulations passed; ECO views rebuilt, view check passed | passed |
+
+The round's first run on this base (ECO scripts of commit ba0d669) repaired 17 slew misses and 7 cells for setup at 1.25 ns, needed no hold cell, and held all 3,259 clock nets. A new slew buffer had been legalized under an M2 wire of a clock leaf, and its output net shorted with that held wire in all three routing attempts, since the route never releases a clock net. Commit 2feba2b keeps new and resized cells out from under the clock wires on M1 and M2 during the round's legalization.
 
 ## Open items
 
 - Release 1.0.1's base is not signed off: 9 spacing markers between nets that its hold round routed and nets whose wires it held (pending row `dba_engine:routing`). The changed-net route (`eco/route_changed.tcl`) needs a design-rule check of its own after the held nets are given back, with the nets of each marker routed again, and the hold round and the sign-off then run again.
 - Release 1.0.1's footprint: its floorplan moved 402 of the 719 pins of release 1.0 along the north and south edges by 0.048 to 0.192 um (pending row `footprint-check`), because the logic columns between the macros, and with them the inner register-file columns that bound those pin spans, still follow each bay's share of the synthesized area. The outline, the east and west pins and the layers are unchanged. The columns need pinning to release 1.0's places, and the base laying out again.
-- Release 1.0.1's ECO revision is not built: the round with the clock-wire keep-out (commit 2feba2b) had not ended when these records were written, so its route, sign-off, clock wire check, equivalence run and views are not shown. The clock wire check itself is shown passing and failing on ORFS's gcd only (run eco-clock-wires-small).
-- Hold buffers: 6,834 on 15,191 flops (45.0%) in release 1.0.1's base and 5,997 (39.5%) in release 1.0, over the plan's aim of a third (pending row `hold-buffers`).
+- Release 1.0.1's ECO revision is not signed off: 23 spacing markers, the base's 9 and 14 from its own changed-net route (pending row `dba_engine_eco:routing`), with the same mend needed. Its clock wires equal the base's on every clock net.
 - The report bounds of the interface specification (reports to one T-CONT from different ports accepted 25 or more cycles apart stay in order; the lead with other reports for the lane is at most 32 cycles) are derived from the report queues by hand. A bounded formal run on the intake found nothing beyond them within about 40 cycles of reset, the full proof timed out, and the bench does not test either bound.
 - Weaknesses: the post-route repair routes every signal net again (108 minutes at 14 threads in run routed-1.0.1) and lost 18 ps of hold at FF in doing so; the Liberty models leave OCV derates and output hold out (view check report); sign-off's DRC ran 68 of 340 windows; the target check timed parasitics annotated straight after extraction until commit cd452b1, so the insertion delay, skew and margin figures of records before run routed-release are low.
 - Release 1.0 is made: `signoff run --release` gave SIGNOFF PASS on both configurations from clean clones beside the locked limits, on the same databases as the record runs. The base (`signoff/dba_engine.toml`, clone of commit c9524c2, run release-base) passed 29 checks, with the lock and the record, and its own checks passed again. The ECO revision (`signoff/dba_engine_eco.toml`, clone of commit f32fc9f, run release-eco) passed 30 checks. The deliverables and how to rebuild them are in the release note (`doc/release.rst`). `eco/route.tcl`, which routed every signal net in release 1.0's round (commit 5808f5e), stays in the tree and runs only with `ECO_ROUTE=route`.
