@@ -13,6 +13,13 @@ export DBA_CHANNEL = 4.0
 export DBA_HALO = 2.0
 export DBA_SLIVER = 5.0
 
+# North and south pin spans of release 1.0, pinned with the outline: half a track pitch outside the
+# first and last tracks (102.876 and 223.356 um on M5) that its floorplan gave. The floorplan sizes its
+# logic columns from the synthesized area, and these spans would otherwise follow the inner
+# register-file columns and move with the RTL. The east and west spans lie between end columns that
+# keep their places.
+export DBA_PIN_SPANS = north 102.852 223.380 south 102.852 223.380
+
 # Timing repair margins: setup is met with 50 ps to spare at the 1.30 ns base period. The flow's
 # hold figure at the fast corner after global routing was 2.3 ps above sign-off's on the routed
 # layout (+3.2 against +0.9 ps, run routed-clock-leaves), so 10 ps of hold margin covers it. At

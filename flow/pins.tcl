@@ -18,6 +18,25 @@ set spans [dict create \
   east [list {M4 M6} [expr {$east_lo + $keep_off}] [expr {$east_hi - $keep_off}]] \
   north [list {M5 M7} [expr {$centre_lo + $keep_off}] [expr {$centre_hi - $keep_off}]] \
   south [list {M5 M7} [expr {$centre_lo + $keep_off}] [expr {$centre_hi - $keep_off}]]]
+
+# Pinned spans: release 1.0's footprint is kept, so an edge whose span is pinned (DBA_PIN_SPANS, edge
+# low high in um) spreads its pins over those tracks, whatever the columns of this floorplan. A pinned
+# span must lie within the one that the columns give, so that no pin faces a register file.
+if {[info exists ::env(DBA_PIN_SPANS)]} {
+  foreach {edge low high} $::env(DBA_PIN_SPANS) {
+    if {![dict exists $spans $edge]} {
+      error "Pins: DBA_PIN_SPANS names no edge '$edge'"
+    }
+    lassign [dict get $spans $edge] layers span_lo span_hi
+    if {$low < $span_lo - 1e-6 || $high > $span_hi + 1e-6 || $low >= $high} {
+      error [format "Pins: the pinned %s span %.3f to %.3f um leaves this floorplan's span %.3f to %.3f um" \
+        $edge $low $high $span_lo $span_hi]
+    }
+    dict set spans $edge [list $layers $low $high]
+    puts [format "Pins: %s span pinned at %.3f to %.3f um (this floorplan's columns give %.3f to %.3f um)" \
+      $edge $low $high $span_lo $span_hi]
+  }
+}
 set tracks [dict create M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}]
 
 # Returns {coordinate layer} slots on a layer's tracks within a span
