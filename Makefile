@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
 # Detailed routing takes most of a run, and one peaks at about 28 GB, so one runs at a time (the
-# routing lock) with most of the machine's threads. The post-route repair routes every signal net again.
+# routing lock) with most of the machine's threads.
 ROUTE_CORES ?= 14
 REPAIR_CORES ?= 14
 REPAIR_HOLD_MARGIN ?= 10
@@ -50,7 +50,8 @@ CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/ct
   flow/clock_leaves.tcl flow/scan_reorder.tcl)
 GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH) detail,)
-REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl)
+REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl eco/common.tcl \
+  eco/extract.tcl eco/route_changed.tcl eco/wire_diff.py flow/route_pre.tcl)
 HOLD_HASH := $(call chain_hash,$(REPAIR_HASH) $(BASE_HOLD_MARGIN) $(BASE_HOLD_SETUP_MARGIN),eco/common.tcl \
   eco/extract.tcl eco/repair.tcl eco/route_changed.tcl eco/wire_diff.py flow/route_pre.tcl)
 SWAP_HASH := $(call chain_hash,$(HOLD_HASH),flow/slew_swap.tcl eco/extract.tcl eco/common.tcl)
@@ -166,17 +167,24 @@ $(STAMPS)/route-$(ROUTE_HASH): $(call stale,5_route.odb) | $(STAMPS)/grt-$(GRT_H
 	flock $(DRT_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(STAMPS) && touch $@
 
-# Post-route repair: the last slew, clock slew and hold misses on extracted parasitics, then every
-# signal net routed again from its guides, and fill (flow/route_repair.tcl)
+# Post-route repair: the last slew, clock slew and hold misses on extracted parasitics
+# (flow/route_repair.tcl), then only the changed nets routed beside the held wires of the routed
+# database, a rule check around them, and fill (eco/route_changed.tcl, with the clock tree free)
 route-repair: $(STAMPS)/repair-$(REPAIR_HASH)
 $(STAMPS)/repair-$(REPAIR_HASH): $(call stale,5_4_route_repair.odb) | $(STAMPS)/route-$(ROUTE_HASH)
 	@echo "== post-route repair ($(REPAIR_HASH))"
 	rm -f $(STAMPS)/repair-* $(RESULTS)/5_4_*
-	mkdir -p $(dir $(DRT_LOCK))
-	DBA_REPAIR_INPUT=5_2_route.odb DBA_REPAIR_OUTPUT=$(RESULTS)/5_4_route_repair.odb \
-	  DBA_REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) flock $(DRT_LOCK) \
+	rm -rf $(REPORTS)/route_repair
+	mkdir -p $(dir $(DRT_LOCK)) $(REPORTS)/route_repair
+	DBA_REPAIR_INPUT=5_2_route.odb DBA_REPAIR_REPAIRED=$(RESULTS)/5_4_repair_repaired.odb \
+	  DBA_REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
 	  $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_repair
+	ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_REPAIRED=$(RESULTS)/5_4_repair_repaired.odb \
+	  ECO_OUTPUT=$(RESULTS)/5_4_route_repair.odb ECO_CLOCK_CHANGES=route ECO_THREADS=$(REPAIR_CORES) \
+	  ECO_REPORTS=$(REPORTS)/route_repair \
+	  flock $(DRT_LOCK) $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl \
+	  RUN_LOG_NAME_STEM=5_4_repair_route
 	mkdir -p $(STAMPS) && touch $@
 
 # Hold round on the repaired database at the base period, as a scripted ECO: the post-route repair's

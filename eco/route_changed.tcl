@@ -17,8 +17,141 @@ set script [file normalize [info script]]
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 set release_file $reports/route_released_nets.txt
 set retry_file $reports/route_retry
+set check_file $reports/route_check
+set check_margin [eco_setting ECO_CHECK_MARGIN 1.0]
 set_thread_count [eco_setting ECO_THREADS $::env(NUM_CORES)]
 file mkdir $reports
+
+# Design-rule check of an attempt's result around the nets that it routed
+# Each routed net's wire box, grown by ECO_CHECK_MARGIN um, is checked by the router's checker; boxes that
+# overlap are checked as one. A marker counts when it names two or more nets, one of them routed in this
+# round: markers on a single net, or between two held nets, are the router's own judgement of wires it
+# left, which the flow's full routing leaves as well. The nets of a counted marker that were held, other
+# than clock nets, are written for release.
+if {[info exists ::env(ECO_ROUTE_CHECK)]} {
+  set check_start [clock seconds]
+  read_db $output
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round($check_margin * $dbu)}]
+  set routed [dict create]
+  set file [open $reports/route_changed_nets.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set routed $name 1
+  }
+  close $file
+  set clock_nets [dict create]
+  if {[eco_setting ECO_CLOCK_CHANGES stop] ne "route"} {
+    foreach net [eco_clock_nets $block [eco_setting ECO_CLOCK_PORTS "core_clk ahb_hclk"]] {
+      dict set clock_nets [$net getName] 1
+    }
+  }
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  dict for {name -} $routed {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        lappend xs [$shape xMin] [$shape xMax]
+        lappend ys [$shape yMin] [$shape yMax]
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $grow}] [expr {[tcl::mathfunc::min {*}$ys] - $grow}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $grow}] [expr {[tcl::mathfunc::max {*}$ys] + $grow}]]
+  }
+  # Merge overlapping boxes until none overlap
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box [lsort -integer -index 0 $boxes] {
+      lassign $box xl yl xh yh
+      set joined 0
+      for {set index 0} {$index < [llength $out]} {incr index} {
+        lassign [lindex $out $index] oxl oyl oxh oyh
+        if {$xl <= $oxh && $xh >= $oxl && $yl <= $oyh && $yh >= $oyl} {
+          lset out $index [list [expr {min($xl, $oxl)}] [expr {min($yl, $oyl)}] [expr {max($xh, $oxh)}] \
+            [expr {max($yh, $oyh)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  set area 0.0
+  foreach box $boxes {
+    lassign $box xl yl xh yh
+    set area [expr {$area + double($xh - $xl) * ($yh - $yl) / $dbu / $dbu}]
+  }
+  puts [format "ECO route check: attempt %s, %d routed nets in %d boxes of %.0f um2" $::env(ECO_ROUTE_CHECK) \
+    [dict size $routed] [llength $boxes] $area]
+  set report $reports/route_check_$::env(ECO_ROUTE_CHECK).rpt
+  set counted 0
+  set release {}
+  set index 0
+  set file [open $report w]
+  close $file
+  foreach box $boxes {
+    incr index
+    set part $reports/route_check_box.rpt
+    drt::check_drc -box $box -output_file $part -marker_name eco_check_$index
+    set file [open $part]
+    set text [read $file]
+    close $file
+    file delete $part
+    set file [open $report a]
+    puts -nonewline $file $text
+    close $file
+    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+      set names [lsort -unique [lmap token [regexp -all -inline {net:\S+} $marker] {string range $token 4 end}]]
+      if {[llength $names] < 2} {
+        continue
+      }
+      set touches 0
+      foreach name $names {
+        if {[dict exists $routed $name]} {
+          set touches 1
+        }
+      }
+      if {!$touches} {
+        continue
+      }
+      incr counted
+      puts "ECO route check: marker [string trim [lindex [split $marker \n] 0]] between $names"
+      foreach name $names {
+        if {![dict exists $routed $name] && ![dict exists $clock_nets $name] && $name ni $release} {
+          lappend release $name
+        }
+      }
+    }
+  }
+  set file [open $check_file w]
+  puts $file $counted
+  foreach name $release {
+    puts $file $name
+  }
+  close $file
+  puts [format "ECO route check: attempt %s, %d markers between routed nets and others, %d held nets to release,\
+%.1f min" $::env(ECO_ROUTE_CHECK) $counted [llength $release] [expr {([clock seconds] - $check_start) / 60.0}]]
+  exit
+}
 
 # Run each attempt in a session of its own, then compare the wires and time the result
 # A second detailed_route in one session starts from the first one's state, and there it stopped on the
@@ -30,17 +163,44 @@ if {$attempt == 0} {
   set round_start [clock seconds]
   file delete $release_file $retry_file
   set attempt 1
-  while {[catch {
-    exec env ECO_ROUTE_ATTEMPT=$attempt $openroad -exit -no_init -no_splash -threads [thread_count] $script \
-      >@ stdout 2>@ stderr
-  }]} {
-    if {$attempt >= $attempts || ![file exists $retry_file]} {
-      error "ECO route: attempt $attempt failed"
+  file delete $check_file
+  while 1 {
+    while {[catch {
+      exec env ECO_ROUTE_ATTEMPT=$attempt $openroad -exit -no_init -no_splash -threads [thread_count] $script \
+        >@ stdout 2>@ stderr
+    }]} {
+      if {$attempt >= $attempts || ![file exists $retry_file]} {
+        error "ECO route: attempt $attempt failed"
+      }
+      set file [open $retry_file]
+      set attempt [string trim [read $file]]
+      close $file
+      file delete $retry_file
     }
-    set file [open $retry_file]
-    set attempt [string trim [read $file]]
+
+    # Check the routed database's rules around the routed nets, with the held nets ordinary again
+    # The router reads a held wire as a fixed special wire and does not judge end-of-line and corner
+    # spacing against it, so it counted 0 violations where sign-off found 9 (run signoff-1.0.1). A marker
+    # between a routed net and a held one releases the held one to the next attempt.
+    exec env ECO_ROUTE_CHECK=$attempt $openroad -exit -no_init -no_splash -threads [thread_count] $script \
+      >@ stdout 2>@ stderr
+    set file [open $check_file]
+    set release [lassign [split [string trim [read $file]] \n] markers]
     close $file
-    file delete $retry_file
+    file delete $check_file
+    if {$markers == 0} {
+      break
+    }
+    if {$attempt >= $attempts || ![llength $release]} {
+      error "ECO route: $markers markers between routed nets and others after attempt $attempt,\
+[llength $release] held nets left to release"
+    }
+    set file [open $release_file a]
+    puts $file [join $release \n]
+    close $file
+    incr attempt
+    puts "ECO route of changed nets: the check releases [llength $release] held nets to attempt $attempt:\
+[lrange $release 0 9]"
   }
 
   # Compare every wire with the start database, shapes and encoding; only the listed nets may differ
@@ -161,11 +321,20 @@ foreach net $changed {
     lappend clock_changed [$net getName]
   }
 }
-if {[llength $clock_changed]} {
+# The base's post-route repair changes clock drivers on purpose (ECO_CLOCK_CHANGES=route): there a clock
+# net is routed when it changed and released like any other net, and the tree is not frozen.
+set clock_free [expr {[eco_setting ECO_CLOCK_CHANGES stop] eq "route"}]
+if {[llength $clock_changed] && !$clock_free} {
   error "ECO route: [llength $clock_changed] clock nets changed pins or cells, and the round keeps the clock tree:\
 [lrange $clock_changed 0 9]"
 }
-puts "ECO route of changed nets: [dict size $clock_nets] clock nets, all held"
+if {$clock_free} {
+  puts "ECO route of changed nets: [dict size $clock_nets] clock nets, [llength $clock_changed] of them changed;\
+clock nets are routed and released like other nets"
+  set clock_nets [dict create]
+} else {
+  puts "ECO route of changed nets: [dict size $clock_nets] clock nets, all held"
+}
 puts "ECO route of changed nets: [dict size $changed_cells] cells new, moved or resized,\
 [llength $changed] nets to route, [llength $to_hold] nets to hold,\
 [llength $unwired] nets removed or left without a wire"
@@ -467,11 +636,17 @@ set passes [expr {$attempt < $attempts ? min($iterations, $retry_iterations) : $
 puts "ECO route of changed nets: attempt $attempt, [llength $changed] nets to route in up to $passes passes,\
 [dict size $held] held"
 set route_start [clock seconds]
+# With no net to route, the router is not started
 set failed [catch {
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $passes -verbose 1
+  if {[llength $changed]} {
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $passes -verbose 1
+  } else {
+    puts "ECO route of changed nets: no net to route"
+    close [open $reports/route_drc.rpt w]
+  }
 } message]
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-set violations [expr {$failed ? -1 : [detailed_route_num_drvs]}]
+set violations [expr {$failed ? -1 : ([llength $changed] ? [detailed_route_num_drvs] : 0)}]
 puts [format "ECO route of changed nets: attempt %d took %.1f min and left %s" $attempt $route_minutes \
   [expr {$failed ? "an error: $message" : "$violations violations"}]]
 

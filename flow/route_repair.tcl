@@ -1,12 +1,16 @@
 # Post-route repair
 
-# Repairs the last slew, clock slew and hold misses of the routed database on extracted parasitics,
-# then routes every signal net again from its global-route guides. Every cell that was placed before
-# stays LOCKED, so only new and resized cells move.
+# Repairs the last slew, clock slew and hold misses of the routed database on extracted parasitics.
+# Every cell that was placed before stays LOCKED, so only new and resized cells move. The repaired
+# database then goes to the route of the changed nets (DBA_REPAIR_REPAIRED), or every signal net is
+# routed again from its global-route guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(DBA_REPAIR_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
-set output $::env(DBA_REPAIR_OUTPUT)
+set output [expr {[info exists ::env(DBA_REPAIR_OUTPUT)] ? $::env(DBA_REPAIR_OUTPUT) : ""}]
+if {$output eq "" && ![info exists ::env(DBA_REPAIR_REPAIRED)]} {
+  error "Route repair: neither DBA_REPAIR_REPAIRED nor DBA_REPAIR_OUTPUT is set"
+}
 set reports $::env(REPORTS_DIR)
 
 # Read the functional constraints against the built tree
@@ -197,11 +201,11 @@ foreach iterm [$block getITerms] {
 }
 puts "Route repair: stale access points cleared on $stale pins"
 
-# Take the wires off every signal net and route them all again from their guides. The router, asked
-# to route only the changed nets beside the wires of the others in a fresh session, reported about
-# two million violations in its first pass and did not converge (this stage's first trial, and the
-# ECO rounds' trials). From guides alone it routes as in the flow's own detailed routing, and the
-# guides of the unchanged nets are the flow's.
+# Take the wires off every signal net. With DBA_REPAIR_REPAIRED set, the repaired database is written
+# here, and eco/route_changed.tcl routes only the changed nets beside the held wires of the routed
+# input and checks the rules around them (make route-repair). Otherwise every net is routed again from
+# its guides below, as in the flow's own detailed routing (108 minutes at 14 threads in run
+# routed-1.0.1, which took hold at FF from its 10 ps margin to -8.0 ps).
 set rerouted 0
 set destroyed 0
 foreach net [$block getNets] {
@@ -219,6 +223,11 @@ foreach net [$block getNets] {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
 puts "Route repair: $added cells added, $rerouted nets changed, wires taken off $destroyed nets"
+if {[info exists ::env(DBA_REPAIR_REPAIRED)]} {
+  write_db $::env(DBA_REPAIR_REPAIRED)
+  puts "Route repair: wrote $::env(DBA_REPAIR_REPAIRED) for the route of the changed nets"
+  exit
+}
 
 # Route every signal net from its guides
 set start [clock seconds]
