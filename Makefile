@@ -52,7 +52,7 @@ GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH) detail,)
 REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl eco/common.tcl \
   eco/extract.tcl eco/route_changed.tcl eco/wire_diff.py flow/route_pre.tcl)
-HOLD_HASH := $(call chain_hash,$(REPAIR_HASH) $(BASE_HOLD_MARGIN) $(BASE_HOLD_SETUP_MARGIN),eco/common.tcl \
+HOLD_HASH := $(call chain_hash,$(REPAIR_HASH) $(BASE_HOLD_MARGIN) $(BASE_HOLD_SETUP_MARGIN) clock-free,eco/common.tcl \
   eco/extract.tcl eco/repair.tcl eco/route_changed.tcl eco/wire_diff.py flow/route_pre.tcl)
 SWAP_HASH := $(call chain_hash,$(HOLD_HASH),flow/slew_swap.tcl eco/extract.tcl eco/common.tcl)
 FINAL_HASH := $(call chain_hash,$(SWAP_HASH),flow/final.mk flow/final_pre.tcl)
@@ -187,10 +187,10 @@ $(STAMPS)/repair-$(REPAIR_HASH): $(call stale,5_4_route_repair.odb) | $(STAMPS)/
 	  RUN_LOG_NAME_STEM=5_4_repair_route
 	mkdir -p $(STAMPS) && touch $@
 
-# Hold round on the repaired database at the base period, as a scripted ECO: the post-route repair's
-# routing of every signal net took hold at FF from its 10 ps margin to -8.0 ps (run routed-1.0.1). Hold
-# cells go where hold is under BASE_HOLD_MARGIN, the clock tree is kept, and only the changed nets are
-# routed, every other wire held (eco/repair.tcl, eco/route_changed.tcl).
+# Hold round on the repaired database at the base period, as a scripted ECO: hold cells go where hold
+# on the routed wires is under BASE_HOLD_MARGIN, and only the changed nets are routed, every other wire
+# held (eco/repair.tcl, eco/route_changed.tcl). The clock cells are kept; a clock wire over a new cell's
+# pins may be released and routed again, as in the post-route repair.
 route-hold: $(STAMPS)/hold-$(HOLD_HASH)
 $(STAMPS)/hold-$(HOLD_HASH): $(call stale,5_4_route_hold.odb) | $(STAMPS)/repair-$(REPAIR_HASH)
 	@echo "== hold round ($(HOLD_HASH))"
@@ -202,7 +202,8 @@ $(STAMPS)/hold-$(HOLD_HASH): $(call stale,5_4_route_hold.odb) | $(STAMPS)/repair
 	  ECO_REPORTS=$(REPORTS)/hold_round $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl \
 	  RUN_LOG_NAME_STEM=5_4_hold_repair
 	ECO_INPUT=$(RESULTS)/5_4_route_repair.odb ECO_REPAIRED=$(RESULTS)/5_4_hold_repaired.odb \
-	  ECO_OUTPUT=$(RESULTS)/5_4_route_hold.odb ECO_THREADS=$(REPAIR_CORES) ECO_REPORTS=$(REPORTS)/hold_round \
+	  ECO_OUTPUT=$(RESULTS)/5_4_route_hold.odb ECO_CLOCK_CHANGES=route ECO_THREADS=$(REPAIR_CORES) \
+	  ECO_REPORTS=$(REPORTS)/hold_round \
 	  flock $(DRT_LOCK) $(ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl \
 	  RUN_LOG_NAME_STEM=5_4_hold_route
 	mkdir -p $(STAMPS) && touch $@
