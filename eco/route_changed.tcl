@@ -19,6 +19,17 @@ set release_file $reports/route_released_nets.txt
 set retry_file $reports/route_retry
 set check_file $reports/route_check
 set check_margin [eco_setting ECO_CHECK_MARGIN 1.0]
+set fix_rounds [eco_setting ECO_FIX_ROUNDS 4]
+set fix_file $reports/route_fix_nets.txt
+
+# A fix session routes again only the nets of the check's markers, from the last result, with every other
+# wire held; it runs with every pass and no further attempt
+if {[info exists ::env(ECO_FIX)]} {
+  set input $::env(ECO_FIX_START)
+  set start $::env(ECO_FIX_START)
+  set release_file $fix_file
+  set attempt $attempts
+}
 set_thread_count [eco_setting ECO_THREADS $::env(NUM_CORES)]
 file mkdir $reports
 
@@ -26,8 +37,8 @@ file mkdir $reports
 # Each routed net's wire box, grown by ECO_CHECK_MARGIN um, is checked by the router's checker; boxes that
 # overlap are checked as one. A marker counts when it names two or more nets, one of them routed in this
 # round: markers on a single net, or between two held nets, are the router's own judgement of wires it
-# left, which the flow's full routing leaves as well. The nets of a counted marker that were held, other
-# than clock nets, are written for release.
+# left, which the flow's full routing leaves as well. The nets of the counted markers, other than the
+# clock nets of a kept tree, are written for a fix session.
 if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   set check_start [clock seconds]
   read_db $output
@@ -100,7 +111,7 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
     lassign $box xl yl xh yh
     set area [expr {$area + double($xh - $xl) * ($yh - $yl) / $dbu / $dbu}]
   }
-  puts [format "ECO route check: attempt %s, %d routed nets in %d boxes of %.0f um2" $::env(ECO_ROUTE_CHECK) \
+  puts [format "ECO route check: %s, %d routed nets in %d boxes of %.0f um2" $::env(ECO_ROUTE_CHECK) \
     [dict size $routed] [llength $boxes] $area]
   set report $reports/route_check_$::env(ECO_ROUTE_CHECK).rpt
   set counted 0
@@ -136,7 +147,7 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
       incr counted
       puts "ECO route check: marker [string trim [lindex [split $marker \n] 0]] between $names"
       foreach name $names {
-        if {![dict exists $routed $name] && ![dict exists $clock_nets $name] && $name ni $release} {
+        if {![dict exists $clock_nets $name] && $name ni $release} {
           lappend release $name
         }
       }
@@ -148,7 +159,7 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
     puts $file $name
   }
   close $file
-  puts [format "ECO route check: attempt %s, %d markers between routed nets and others, %d held nets to release,\
+  puts [format "ECO route check: %s, %d markers between routed nets and others, %d nets to route again,\
 %.1f min" $::env(ECO_ROUTE_CHECK) $counted [llength $release] [expr {([clock seconds] - $check_start) / 60.0}]]
   exit
 }
@@ -163,44 +174,72 @@ if {$attempt == 0} {
   set round_start [clock seconds]
   file delete $release_file $retry_file
   set attempt 1
-  file delete $check_file
-  while 1 {
-    while {[catch {
-      exec env ECO_ROUTE_ATTEMPT=$attempt $openroad -exit -no_init -no_splash -threads [thread_count] $script \
-        >@ stdout 2>@ stderr
-    }]} {
-      if {$attempt >= $attempts || ![file exists $retry_file]} {
-        error "ECO route: attempt $attempt failed"
-      }
-      set file [open $retry_file]
-      set attempt [string trim [read $file]]
-      close $file
-      file delete $retry_file
+  file delete $check_file $fix_file
+  while {[catch {
+    exec env ECO_ROUTE_ATTEMPT=$attempt $openroad -exit -no_init -no_splash -threads [thread_count] $script \
+      >@ stdout 2>@ stderr
+  }]} {
+    if {$attempt >= $attempts || ![file exists $retry_file]} {
+      error "ECO route: attempt $attempt failed"
     }
+    set file [open $retry_file]
+    set attempt [string trim [read $file]]
+    close $file
+    file delete $retry_file
+  }
 
-    # Check the routed database's rules around the routed nets, with the held nets ordinary again
-    # The router reads a held wire as a fixed special wire and does not judge end-of-line and corner
-    # spacing against it, so it counted 0 violations where sign-off found 9 (run signoff-1.0.1). A marker
-    # between a routed net and a held one releases the held one to the next attempt.
-    exec env ECO_ROUTE_CHECK=$attempt $openroad -exit -no_init -no_splash -threads [thread_count] $script \
+  # Check the rules around the routed nets, with the held nets ordinary again, and route the nets of each
+  # marker again from that result, every other wire held, until no marker is left
+  # The router reads a held wire as a fixed special wire and does not judge end-of-line and corner
+  # spacing against it, so it counted 0 violations where sign-off found 9 (run signoff-1.0.1). A first
+  # mend that released the held nets of the markers to a whole new attempt left 27 markers on the base's
+  # post-route repair after two attempts of 13 minutes each (run routed-1.0.1b), since each attempt
+  # routes all the changed nets again beside other held wires.
+  set routed_all [dict create]
+  set file [open $reports/route_changed_nets.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set routed_all $name 1
+  }
+  close $file
+  set fix 0
+  while 1 {
+    set label [expr {$fix ? "fix $fix" : "attempt $attempt"}]
+    exec env ECO_ROUTE_CHECK=$label $openroad -exit -no_init -no_splash -threads [thread_count] $script \
       >@ stdout 2>@ stderr
     set file [open $check_file]
-    set release [lassign [split [string trim [read $file]] \n] markers]
+    set again [lassign [split [string trim [read $file]] \n] markers]
     close $file
     file delete $check_file
     if {$markers == 0} {
       break
     }
-    if {$attempt >= $attempts || ![llength $release]} {
-      error "ECO route: $markers markers between routed nets and others after attempt $attempt,\
-[llength $release] held nets left to release"
+    if {$fix >= $fix_rounds || ![llength $again]} {
+      error "ECO route: $markers markers between routed nets and others after $label, [llength $again] nets to\
+route again"
     }
-    set file [open $release_file a]
-    puts $file [join $release \n]
+    incr fix
+    puts "ECO route of changed nets: fix $fix routes the [llength $again] nets of $markers markers again:\
+[lrange $again 0 9]"
+    set file [open $fix_file w]
+    puts $file [join $again \n]
     close $file
-    incr attempt
-    puts "ECO route of changed nets: the check releases [llength $release] held nets to attempt $attempt:\
-[lrange $release 0 9]"
+    set fix_start [file rootname $output]_fix_start.odb
+    file rename -force $output $fix_start
+    if {[catch {
+      exec env ECO_FIX=$fix ECO_FIX_START=$fix_start $openroad -exit -no_init -no_splash -threads [thread_count] \
+        $script >@ stdout 2>@ stderr
+    }]} {
+      error "ECO route: fix $fix failed"
+    }
+    file delete $fix_start
+    set file [open $reports/route_changed_nets.txt]
+    foreach name [split [string trim [read $file]] \n] {
+      dict set routed_all $name 1
+    }
+    close $file
+    set file [open $reports/route_changed_nets.txt w]
+    puts $file [join [dict keys $routed_all] \n]
+    close $file
   }
 
   # Compare every wire with the start database, shapes and encoding; only the listed nets may differ
@@ -208,8 +247,8 @@ if {$attempt == 0} {
     exec $openroad -python -exit -no_splash [file join $::eco_dir wire_diff.py] \
       --encoding --allowed $reports/route_changed_nets.txt $start $output >@ stdout 2>@ stderr
   }]}]
-  puts [format "ECO route of changed nets: done in attempt %d, other wires %s, %.1f min in all" $attempt \
-    [expr {$kept ? "kept" : "CHANGED"}] [expr {([clock seconds] - $round_start) / 60.0}]]
+  puts [format "ECO route of changed nets: done in attempt %d and %d fix sessions, other wires %s, %.1f min in all" \
+    $attempt $fix [expr {$kept ? "kept" : "CHANGED"}] [expr {([clock seconds] - $round_start) / 60.0}]]
   if {!$kept} {
     error "ECO route: wires of nets outside the routed list differ from $start"
   }
