@@ -21,6 +21,7 @@ set check_file $reports/route_check
 set check_margin [eco_setting ECO_CHECK_MARGIN 1.0]
 set fix_rounds [eco_setting ECO_FIX_ROUNDS 4]
 set fix_file $reports/route_fix_nets.txt
+set fix_areas_file $reports/route_fix_areas.txt
 
 # A fix session routes again only the nets of the check's markers, from the last result, with every other
 # wire held; it runs with every pass and no further attempt
@@ -35,10 +36,12 @@ file mkdir $reports
 
 # Design-rule check of an attempt's result around the nets that it routed
 # Each routed net's wire box, grown by ECO_CHECK_MARGIN um, is checked by the router's checker; boxes that
-# overlap are checked as one. A marker counts when it names two or more nets, one of them routed in this
-# round: markers on a single net, or between two held nets, are the router's own judgement of wires it
-# left, which the flow's full routing leaves as well. The nets of the counted markers, other than the
-# clock nets of a kept tree, are written for a fix session.
+# overlap are checked as one. A marker counts when it names a net routed in this round and a held one.
+# Markers on a single net, between two held nets or between two routed nets are the router's own
+# judgement of wires that it routed together, as in the flow's full routing, and are listed, not counted:
+# in run routed-1.0.1b two corner-spacing markers came back between the same two nets after both were
+# routed again together, with the router counting 0 violations. The nets of the counted markers, other
+# than the clock nets of a kept tree, are written for a fix session.
 if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   set check_start [clock seconds]
   read_db $output
@@ -113,9 +116,12 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   }
   puts [format "ECO route check: %s, %d routed nets in %d boxes of %.0f um2" $::env(ECO_ROUTE_CHECK) \
     [dict size $routed] [llength $boxes] $area]
-  set report $reports/route_check_$::env(ECO_ROUTE_CHECK).rpt
+  set report $reports/route_check_[string map {" " _} $::env(ECO_ROUTE_CHECK)].rpt
   set counted 0
+  set between_routed 0
   set release {}
+  set areas {}
+  set fix_grow [expr {round([eco_setting ECO_FIX_GROW 0] * $dbu)}]
   set index 0
   set file [open $report w]
   close $file
@@ -136,16 +142,30 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
         continue
       }
       set touches 0
+      set held_net 0
       foreach name $names {
         if {[dict exists $routed $name]} {
           set touches 1
+        } else {
+          set held_net 1
         }
       }
       if {!$touches} {
         continue
       }
+      if {!$held_net} {
+        incr between_routed
+        puts "ECO route check: marker [string trim [lindex [split $marker \n] 0]] between routed nets $names, not counted"
+        continue
+      }
       incr counted
       puts "ECO route check: marker [string trim [lindex [split $marker \n] 0]] between $names"
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> mxl myl mxh myh]} {
+        lappend areas [list [expr {round($mxl * $dbu) - $fix_grow}] [expr {round($myl * $dbu) - $fix_grow}] \
+          [expr {round($mxh * $dbu) + $fix_grow}] [expr {round($myh * $dbu) + $fix_grow}]]
+      } else {
+        error "ECO route check: no box in marker [string trim $marker]"
+      }
       foreach name $names {
         if {![dict exists $clock_nets $name] && $name ni $release} {
           lappend release $name
@@ -153,14 +173,20 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
       }
     }
   }
+  set file [open $fix_areas_file w]
+  foreach area $areas {
+    puts $file $area
+  }
+  close $file
   set file [open $check_file w]
   puts $file $counted
   foreach name $release {
     puts $file $name
   }
   close $file
-  puts [format "ECO route check: %s, %d markers between routed nets and others, %d nets to route again,\
-%.1f min" $::env(ECO_ROUTE_CHECK) $counted [llength $release] [expr {([clock seconds] - $check_start) / 60.0}]]
+  puts [format "ECO route check: %s, %d markers between routed and held nets, %d nets to route again, %d markers\
+between routed nets not counted, %.1f min" $::env(ECO_ROUTE_CHECK) $counted [llength $release] $between_routed \
+    [expr {([clock seconds] - $check_start) / 60.0}]]
   exit
 }
 
@@ -175,7 +201,15 @@ if {$attempt == 0} {
   file delete $release_file $retry_file
   set attempt 1
   file delete $check_file $fix_file
-  while {[catch {
+  # ECO_RESUME=N starts at the rule check of attempt N's result, left by a round that stopped after it
+  if {[info exists ::env(ECO_RESUME)]} {
+    set attempt $::env(ECO_RESUME)
+    if {![file exists $output] || ![file exists $reports/route_changed_nets.txt]} {
+      error "ECO route: no result of attempt $attempt to resume from"
+    }
+    puts "ECO route of changed nets: resumed at the check of attempt $attempt's result $output"
+  }
+  while {![info exists ::env(ECO_RESUME)] && [catch {
     exec env ECO_ROUTE_ATTEMPT=$attempt $openroad -exit -no_init -no_splash -threads [thread_count] $script \
       >@ stdout 2>@ stderr
   }]} {
@@ -278,6 +312,14 @@ if {[file exists $release_file]} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $input
 set block [ord::get_db_block]
+# A fix session reads a routed result: its wires come back from the start copy like any other's
+if {[info exists ::env(ECO_FIX)]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set tech [$block getTech]
 set session_start [clock seconds]
 if {[info exists ::env(ECO_PRE_EDIT)]} {
@@ -613,11 +655,27 @@ dict for {name kind} $changed_cells {
 set held [dict create]
 set released 0
 set copy_start [clock seconds]
+# With ECO_FIX_GROW (um) set, a fix session also releases every net with a shape within that distance of
+# a marker, on any layer. In run routed-1.0.1b, at 0.5 um, two markers released 64 nets, whose new wires
+# made 10 markers against other held wires, so the default releases the markers' nets alone.
+set fix_areas {}
+set all_layers {}
+if {[info exists ::env(ECO_FIX)] && [eco_setting ECO_FIX_GROW ""] ne ""} {
+  set file [open $fix_areas_file]
+  foreach line [split [string trim [read $file]] \n] {
+    lappend fix_areas $line
+  }
+  close $file
+  foreach layer [$tech getLayers] {
+    lappend all_layers $layer
+  }
+}
 foreach net $to_hold {
   set wire [copy_wire [[$start_block findNet [$net getName]] getWire] $net]
   set shapes [wire_shapes $wire]
   if {![dict exists $clock_nets [$net getName]]
-      && ([dict exists $to_release [$net getName]] || [wire_reaches $shapes [list $m1] $changed_areas])} {
+      && ([dict exists $to_release [$net getName]] || [wire_reaches $shapes [list $m1] $changed_areas]
+        || ([llength $fix_areas] && [wire_reaches $shapes $all_layers $fix_areas]))} {
     odb::dbWire_destroy $wire
     lappend changed $net
     incr released
