@@ -22,6 +22,7 @@ set check_margin [eco_setting ECO_CHECK_MARGIN 1.0]
 set fix_rounds [eco_setting ECO_FIX_ROUNDS 4]
 set fix_file $reports/route_fix_nets.txt
 set fix_areas_file $reports/route_fix_areas.txt
+set fix_keepouts_file $reports/route_fix_keepouts.txt
 
 # A fix session routes again only the nets of the check's markers, from the last result, with every other
 # wire held; it runs with every pass and no further attempt
@@ -121,6 +122,7 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   set between_routed 0
   set release {}
   set areas {}
+  set keepouts {}
   set fix_grow [expr {round([eco_setting ECO_FIX_GROW 0] * $dbu)}]
   set index 0
   set file [open $report w]
@@ -160,11 +162,21 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
       }
       incr counted
       puts "ECO route check: marker [string trim [lindex [split $marker \n] 0]] between $names"
-      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> mxl myl mxh myh]} {
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker -> \
+            mxl myl mxh myh mlayer]} {
         lappend areas [list [expr {round($mxl * $dbu) - $fix_grow}] [expr {round($myl * $dbu) - $fix_grow}] \
           [expr {round($mxh * $dbu) + $fix_grow}] [expr {round($myh * $dbu) + $fix_grow}]]
       } else {
         error "ECO route check: no box in marker [string trim $marker]"
+      }
+      # A marker against a kept clock wire gets a routing keep-out for the fix session, since the router
+      # does not judge the rule against that wire and would route the same way again
+      foreach name $names {
+        if {[dict exists $clock_nets $name]} {
+          lappend keepouts [list $mlayer [expr {round($mxl * $dbu)}] [expr {round($myl * $dbu)}] \
+            [expr {round($mxh * $dbu)}] [expr {round($myh * $dbu)}]]
+          break
+        }
       }
       foreach name $names {
         if {![dict exists $clock_nets $name] && $name ni $release} {
@@ -176,6 +188,11 @@ if {[info exists ::env(ECO_ROUTE_CHECK)]} {
   set file [open $fix_areas_file w]
   foreach area $areas {
     puts $file $area
+  }
+  close $file
+  set file [open $fix_keepouts_file w]
+  foreach keepout $keepouts {
+    puts $file $keepout
   }
   close $file
   set file [open $check_file w]
@@ -733,6 +750,27 @@ set passes [expr {$attempt < $attempts ? min($iterations, $retry_iterations) : $
 puts "ECO route of changed nets: attempt $attempt, [llength $changed] nets to route in up to $passes passes,\
 [dict size $held] held"
 set route_start [clock seconds]
+# A fix session keeps the routed nets off the markers against kept clock wires: each marker's box, grown
+# by the layer's pitch, is a routing obstruction on its layer until the route is done
+set obstructions {}
+if {[info exists ::env(ECO_FIX)] && [file exists $fix_keepouts_file]} {
+  set file [open $fix_keepouts_file]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name xl yl xh yh
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "ECO route: keep-out on unknown layer $name"
+    }
+    set grow [$layer getPitch]
+    lappend obstructions [odb::dbObstruction_create $block $layer [expr {$xl - $grow}] [expr {$yl - $grow}] \
+      [expr {$xh + $grow}] [expr {$yh + $grow}]]
+  }
+  close $file
+  puts "ECO route of changed nets: [llength $obstructions] keep-outs at markers against kept clock wires"
+}
 # With no net to route, the router is not started
 set failed [catch {
   if {[llength $changed]} {
@@ -742,6 +780,9 @@ set failed [catch {
     close [open $reports/route_drc.rpt w]
   }
 } message]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set violations [expr {$failed ? -1 : ([llength $changed] ? [detailed_route_num_drvs] : 0)}]
 puts [format "ECO route of changed nets: attempt %d took %.1f min and left %s" $attempt $route_minutes \
