@@ -39,7 +39,8 @@ ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.
 # Round hash: it chains the base's repair hash, so a new base reruns the round
 ECO_TIMING_HASH := $(call chain_hash,$(HOLD_HASH) timing $(ECO_ROUTE) $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
   $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLVT_LIMIT) $(ECO_TOUCH_LIMIT) $(abspath $(ECO_BASE)),$(ECO_FILES))
-ECO_FINAL_HASH := $(call chain_hash,$(ECO_TIMING_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
+ECO_HOLD_HASH := $(call chain_hash,$(ECO_TIMING_HASH) hold,)
+ECO_FINAL_HASH := $(call chain_hash,$(ECO_HOLD_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
 
 eco_stale = $(if $(wildcard $(ECO_DESIGN)/$(1)),,force)
 
@@ -71,33 +72,41 @@ ECO_START=$(abspath $(2)) ECO_BASE=$(abspath $(ECO_BASE)) ECO_OUTPUT=$(ECO_DESIG
 mkdir -p $(ECO_STAMPS) && touch $@
 endef
 
-.PHONY: eco eco-timing eco-equiv eco-signoff eco-cases eco-wire-cases eco-clock-wires
+.PHONY: eco eco-timing eco-hold eco-equiv eco-signoff eco-cases eco-wire-cases eco-clock-wires
 
 # One round repairs slew and capacitance, then setup at the ECO's period, then hold, and routes the
-# changed nets (ECO_ROUTE). A further round would start from eco_timing/6_final.odb in the same way.
+# changed nets (ECO_ROUTE). The hold round below starts from its result in the same way.
 eco-timing: $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH)
 $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH): $(call eco_stale,eco_timing/6_final.odb) | $(ECO_BASE_STAMP)
 	@echo "== ECO round: slew, capacitance, setup at $(ECO_PERIOD_PS) ps and hold ($(ECO_TIMING_HASH))"
 	$(call eco_round,timing,$(ECO_BASE),electrical setup hold)
 
+# Second round: hold alone, at the same margins, on the first round's routed result. The first round's
+# route of its changed nets took hold at FF from +9.6 ps on estimates to -4.1 ps on the extracted wires,
+# on the scan link into gen_lane[1].u_lane.merge_carry[2] (run eco-1.0.1b).
+eco-hold: $(ECO_STAMPS)/hold-$(ECO_HOLD_HASH)
+$(ECO_STAMPS)/hold-$(ECO_HOLD_HASH): $(call eco_stale,eco_hold/6_final.odb) | $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH)
+	@echo "== ECO round: hold at $(ECO_PERIOD_PS) ps ($(ECO_HOLD_HASH))"
+	$(call eco_round,hold,$(ECO_DESIGN)/eco_timing/6_final.odb,hold)
+
 # Final report and GDS of the last round, as the flow writes them
 # The flow's final step starts from 6_1_fill, and 6_final.sdc is a copy of its constraints.
 eco: $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
-$(ECO_STAMPS)/final-$(ECO_FINAL_HASH): $(call eco_stale,eco/6_final.gds) | $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH)
+$(ECO_STAMPS)/final-$(ECO_FINAL_HASH): $(call eco_stale,eco/6_final.gds) | $(ECO_STAMPS)/hold-$(ECO_HOLD_HASH)
 	@echo "== ECO final report and GDS ($(ECO_FINAL_HASH))"
 	rm -f $(ECO_STAMPS)/final-*
 	rm -rf $(ECO_DESIGN)/eco
 	mkdir -p $(ECO_DESIGN)/eco
-	cp $(ECO_DESIGN)/eco_timing/6_final.odb $(ECO_DESIGN)/eco/6_1_fill.odb
-	cp $(ECO_DESIGN)/eco_timing/6_final.sdc $(ECO_DESIGN)/eco/6_1_fill.sdc
+	cp $(ECO_DESIGN)/eco_hold/6_final.odb $(ECO_DESIGN)/eco/6_1_fill.odb
+	cp $(ECO_DESIGN)/eco_hold/6_final.sdc $(ECO_DESIGN)/eco/6_1_fill.sdc
 	cp $(ECO_DESIGN)/eco/6_1_fill.sdc $(ECO_DESIGN)/eco/6_final.sdc
 	$(call eco_orfs,eco) do-6_report do-gds
 	mkdir -p $(ECO_STAMPS) && touch $@
 
-# The round's netlist against the frozen RTL, in its own folder
-eco-equiv: $(ECO_STAMPS)/timing-$(ECO_TIMING_HASH)
-	$(SIGNOFF) run signoff/dba_engine_eco.toml -D variant=eco_timing $(ECO_SIGNOFF_ARGS) \
-	  -j $(ECO_THREADS) --only equiv,rtl --out build/signoff/eco_timing-equiv
+# The last round's netlist against the frozen RTL, in its own folder
+eco-equiv: $(ECO_STAMPS)/hold-$(ECO_HOLD_HASH)
+	$(SIGNOFF) run signoff/dba_engine_eco.toml -D variant=eco_hold $(ECO_SIGNOFF_ARGS) \
+	  -j $(ECO_THREADS) --only equiv,rtl --out build/signoff/eco_hold-equiv
 
 eco-signoff: eco
 	$(SIGNOFF) run signoff/dba_engine_eco.toml $(ECO_SIGNOFF_ARGS) -j $(ECO_THREADS) --out build/signoff/eco
