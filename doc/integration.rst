@@ -1,9 +1,9 @@
 DBA engine integration notes
 ============================
 
-``dba_engine`` is the dynamic bandwidth allocation engine of an XGS-PON OLT. It serves four PON ports and 1,024 T-CONTs. It takes CTI hints from the fronthaul MAC on its east edge and DBRu reports from the burst receivers on its north edge, and it sends allocation structures to the four framers from its south edge. Software reaches its tables and registers over AHB-Lite on the west edge. The block is one flat level in ASAP7 with two reconciliation lanes, 12 memory macros and 15,193 scan flops. It comes in two revisions built from the same RTL (commit e9dbdfe) on the same floorplan: the base revision runs ``core_clk`` at 1.30 ns and the ECO revision at 1.25 ns.
+``dba_engine`` is the dynamic bandwidth allocation engine of an XGS-PON OLT. It serves four PON ports and 1,024 T-CONTs. It takes CTI hints from the fronthaul MAC on its east edge and DBRu reports from the burst receivers on its north edge, and it sends allocation structures to the four framers from its south edge. Software reaches its tables and registers over AHB-Lite on the west edge. The block is one flat level in ASAP7 with two reconciliation lanes, 12 memory macros and 15,191 scan flops. This is release 1.0.1. It comes in two revisions built from the same RTL (commit f73d3d7) on the same floorplan: the base revision runs ``core_clk`` at 1.30 ns and the ECO revision at 1.25 ns.
 
-The behaviour at the ports and registers is defined in the interface specification (DBA engine interface) and is not repeated here. Figures of the base revision come from run routed-release, its sign-off run signoff-release and the target check of commit cd452b1 on its database. Figures of the ECO revision come from run eco-release and its sign-off run signoff-eco-release.
+The behaviour at the ports and registers is defined in the interface specification (DBA engine interface) and is not repeated here. Figures of the base revision come from run routed-1.0.1b, its sign-off run signoff-1.0.1b and the target check run after it on the same database. Figures of the ECO revision come from run eco-1.0.1b and its sign-off run signoff-eco-1.0.1b. The outline, the pins and their order are release 1.0's.
 
 Outline and pins
 ----------------
@@ -79,7 +79,7 @@ The 717 signal pins lie on the die edge, each 0.192 um deep and one track (0.024
      - ``cti_valid``, ``cti_ready``, ``cti_data[127:0]``
      - 130
 
-The tables are derived from the floorplan scripts and the port list of the interface specification (DBA engine interface, Ports). ``flow/pin_edges.tcl`` lists the port patterns of each edge in placement order. ``flow/pins.tcl`` spreads an edge's pins evenly over the tracks of its first layer, and it adds a second layer (M6 on the east and west edges, M7 on the north and south edges) only when the first has too few tracks. The east and west spans are the gap between the two register files at each end of the strip. The north and south spans are the centre between the inner register-file columns, less their 2 um halos. Each span starts and ends 1 um inside these limits. In the base revision's floorplan log (run routed-release) the east and west spans run from 36.780 to 55.500 um and the north and south spans from 102.876 to 223.356 um, and every pin fits on the first layer, so no pin is on M6 or M7. The floorplan step prints each edge's pin count, span and layers in its log. For the exact pin shapes, use the LEF abstract.
+The tables are derived from the floorplan scripts and the port list of the interface specification (DBA engine interface, Ports). ``flow/pin_edges.tcl`` lists the port patterns of each edge in placement order. ``flow/pins.tcl`` spreads an edge's pins evenly over the tracks of its first layer, and it adds a second layer (M6 on the east and west edges, M7 on the north and south edges) only when the first has too few tracks. The east and west spans are the gap between the two register files at each end of the strip, starting and ending 1 um inside it: 36.780 to 55.500 um (first and last track). The north and south spans are pinned at release 1.0's, 102.876 to 223.356 um (``DBA_PIN_SPANS`` in ``flow/floorplan.mk``), since the inner register-file columns that first bounded them move with the synthesized area; the floorplan stops if a pinned span leaves the centre between those columns, less their 2 um halos and 1 um. Every pin fits on the first layer, so no pin is on M6 or M7. The floorplan step prints each edge's pin count, span and layers in its log, and the footprint check (``make footprint-check``) compares the LEF abstract's outline and every pin with release 1.0's record (``signoff/footprint-1.0.json``). For the exact pin shapes, use the LEF abstract.
 
 Note that some pins carry nothing. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read, and neither are ``cti_data[33:24]`` and ``cti_data[97:88]``, the fraction bits of each record's slot time. ``alloc<p>_data[15]`` (FWI) is always 0.
 
@@ -114,13 +114,13 @@ The two clocks are asynchronous to each other, and you should treat them as unre
      - Base
      - ECO
    * - Mean ``core_clk`` insertion delay at the registers and macros, slow and fast corners, and the spread of all sinks (target check)
-     - 471.5 ps (slow), 280.4 ps (fast); skew 205.8 and 136.3 ps
+     - 484.1 ps (slow), 291.2 ps (fast); skew 238.8 and 175.6 ps
      - 473.1 ps (slow), 281.4 ps (fast); skew 203.8 and 134.4 ps
    * - Farthest port register from the mean of ``core_clk``, at SS, TT and FF
-     - 43.6, 35.4 and 29.6 ps, none over
+     - 78.7, 76.1 and 74.1 ps; 70, 63 and 59 of 683 port registers over 65 ps (open)
      - 44.0, 35.7 and 29.9 ps, none over
    * - Clock-pin slew at TT, worst and pins over 60 ps
-     - 51.9 ps, none over
+     - 59.3 ps, none over
      - 52.2 ps, none over
 
 Resets
@@ -220,7 +220,7 @@ All minimum delays are 0, so the data at a port must not change before the refer
 Scan
 ----
 
-All registers are rising-edge scan flops (SDFH) with its scan enable on ``scan_en``. The 15,193 flops form 16 chains, chain i running from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched after global placement, so the RTL ties ``scan_out`` low, and only the layout netlists contain the chains.
+All registers are rising-edge scan flops (SDFH) with its scan enable on ``scan_en``. The 15,191 flops form 16 chains, chain i running from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched after global placement, so the RTL ties ``scan_out`` low, and only the layout netlists contain the chains.
 
 Each flop passes its inverted output (QN) to the next scan input, so the data is inverted at each flop. The hold delay cells and the port buffers on a chain do not invert. A chain of 949 flops therefore returns a pattern inverted, and a chain of 950 flops returns it true.
 
@@ -231,15 +231,15 @@ Each flop passes its inverted output (QN) to the next scan input, so the data is
      - Chains
      - ``scan_out`` against ``scan_in``
    * - 949
-     - 0, 2, 4, 6, 9, 11, 13
+     - 0, 1, 3, 5, 7, 8, 10, 12, 14
      - inverted
    * - 950
-     - 1, 3, 5, 7, 8, 10, 12, 14, 15
+     - 2, 4, 6, 9, 11, 13, 15
      - true
 
 The lengths follow from the stitch, which cuts the flops into 32 bands of equal count and gives each chain two of them. The stitch writes the length, end flops and lockup latches of each chain to ``build/flow/reports/asap7/dba_engine/base/scan_chains.txt``. The ECO rounds keep the flops and their order in each chain.
 
-Each chain holds its ``ahb_hclk`` flops first and its ``core_clk`` flops after them, so it changes domain at most once, from ``ahb_hclk`` to ``core_clk``. Where it does, a DLLx1 latch (``scan_lockup_<i>``) on the clock of the last ``ahb_hclk`` flop drives the first ``core_clk`` flop. The latch is open while its clock is low, so with both clocks rising together it adds no shift cycle, and a chain shifts in as many cycles as it has flops. Which chains cross depends on the placement. The base layout has 4, on chains 7 to 10 (run routed-release).
+Each chain holds its ``ahb_hclk`` flops first and its ``core_clk`` flops after them, so it changes domain at most once, from ``ahb_hclk`` to ``core_clk``. Where it does, a DLLx1 latch (``scan_lockup_<i>``) on the clock of the last ``ahb_hclk`` flop drives the first ``core_clk`` flop. The latch is open while its clock is low, so with both clocks rising together it adds no shift cycle, and a chain shifts in as many cycles as it has flops. Which chains cross depends on the placement. The base layout has 4, on chains 7 to 10 (run routed-1.0.1b).
 
 Shift timing
 ^^^^^^^^^^^^
@@ -253,7 +253,7 @@ The shift constraints (``constraints/shift.sdc``) describe the tester:
 - No hold is checked from the registers that launch a handshake crossing (``u_ahb.req*``, ``u_cfg.ack*`` and the core's ready register, ``init_done`` in the RTL, which synthesis names ``u_cfg.core_ready$_SDFF_PP0_`` after its alias) to the other clock, because with ``scan_en`` at 1 the D inputs that take the handshake load nothing.
 - Both reset inputs are bounded to one shift period with no hold check, because the tester holds them inactive.
 
-The chain links, the lockup latch links included, keep their hold checks. ``scan_en`` reaches its 15,455 loads through a buffer tree of its own. In functional mode ``scan_en`` is held at 0 by case analysis.
+The chain links, the lockup latch links included, keep their hold checks. ``scan_en`` reaches its 15,453 loads through a buffer tree of its own. In functional mode ``scan_en`` is held at 0 by case analysis.
 
 The block comes with shift constraints only. There are no capture-mode constraints, no ATPG patterns and no fault coverage figure. Shift is checked by the project's scan shift simulation (``make scan-sim``), which flushes a pattern through all 16 chains of the routed netlist.
 
@@ -310,7 +310,7 @@ Sign-off computes the static IR drop and allows at most 3% on each rail. The ana
      - 98.29 mW, of which the macros 90.97 mW
      - 100.21 mW at 1.25 ns, of which the macros 92.62 mW
 
-The macros' power comes from the kit's placeholder memory views and makes up most of the figure (90.97 of 98.29 mW in run signoff-release), so replace it with the figures of the memories that you use.
+The macros' power comes from the kit's placeholder memory views and makes up most of the figure (90.97 of 98.34 mW in run signoff-1.0.1b), so replace it with the figures of the memories that you use.
 
 Memories
 --------
@@ -396,9 +396,9 @@ The ECO revision is the base revision's routed database after timing ECO rounds 
      - ``eco``
    * - Layout
      - synthesis to GDS
-     - the base layout with new, resized and moved standard cells; in release 1.0 every signal net, the clock nets included, was routed again
+     - the base layout with new, resized and moved standard cells; only the nets whose pins or cells changed are routed again, and every clock net keeps the base's wires
 
-The ECO makes one round, whose repairs run in this order:
+The ECO makes one round with these repairs, in this order, and then a round of hold repair alone:
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +419,9 @@ The ECO makes one round, whose repairs run in this order:
      - SLVT twins for the LVT drivers of pins over 304 ps at SS on the extracted wires
      - 5% under the 0.32 ns limit
 
-The hold margin is smaller than the setup margin because the base's post-route repair already leaves every endpoint just above its own 10 ps hold margin, and no hold budget follows the period. After the repairs, release 1.0's round took the wires off every signal net and routed them all again from their global-route guides, as the base's post-route repair does. That included the clock nets, which are routed as signal nets on M4 to M7, so although no clock cell changed, the clock wires did: the mean ``core_clk`` insertion at SS moved from 471.5 to 473.1 ps and the port skew from 43.6 to 44.0 ps (Clock figures). From release 1.0.1 on, the round keeps the clock nets, their buffers and their wires, routes only the nets whose pins or cells changed, and its sign-off compares every clock net's wires with the base's (own check ``clock-wires``). At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's repaired database before the slew swap (``5_4_route_repair.odb``), whose swap found nothing to change in run routed-release. On that database the round found -7.9 ps of setup slack at 1.25 ns at SS and +2.7 ps of hold slack at FF before repair. With its margins it repaired 21 slew misses (20 buffers), 4 setup endpoints (2 size-ups, 3 Vt swaps) and 14 hold endpoints (11 buffers), and its estimate after repair read +53.0 ps of setup slack at SS and +8.3 ps of hold slack at FF. Routed again, it read +53.5 ps of setup slack at SS and +7.9 ps of hold slack at FF, the slew swap found no pin over 304 ps, and the round touched 33 of the base's 70,697 instances (0.05%): 31 added and 2 resized. The touched count runs after routing and the slew swap.
+The hold margin is smaller than the setup margin because the base's post-route repair and hold round already leave every endpoint just above their own 10 ps hold margin, and no hold budget follows the period. After the repairs the round routes only the nets whose pins changed or whose cells are new, moved or of another footprint (``eco/route_changed.tcl``). Every other net, each clock net among them, keeps the base's wires, which the router sees as fixed shapes. The round keeps the clock cells do-not-touch, keeps new cells from under the clock wires on M1 and M2 while it legalizes them, and never routes a clock net again. After routing, the router's rule check runs around the routed nets, and the nets of any marker between a routed net and a kept wire are routed again. The ECO sign-off then compares every clock net's wires with the base's (own check ``clock-wires``). At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's database after its hold round and before the slew swap (``5_4_route_hold.odb``). In release 1.0.1 (run eco-1.0.1b) the first round found -2.1 ps of setup slack at 1.25 ns at SS and +5.2 ps of hold slack at FF before repair. It repaired 31 slew misses (28 buffers, 3 resized cells), setup with one load-splitting buffer and 32 resized cells (22 sized up, 10 Vt swaps), and 3 hold endpoints (4 hold buffers), and routed 91 nets in all, 72,225 held, with 17 rule-check markers mended by a fix session and the 9 left against clock wires by a second one with keep-outs. Routed, it read +50.0 ps of setup slack at SS and -4.1 ps of hold slack at FF, on one scan link. A second round (``make eco-hold``) repaired hold alone: 3 endpoints, 3 hold buffers, 7 nets routed, and then read +50.0 ps of setup slack at SS and +9.4 ps of hold slack at FF. Neither slew swap found a pin over 304 ps. The two rounds touched 55 of the base's 71,796 instances (0.08%): 36 added, 19 resized and 5 moved. The touched count runs after routing and the slew swap.
+
+Release 1.0's round took the wires off every signal net, the clock nets included, and routed them all again, so its clock figures moved although no clock cell changed (mean ``core_clk`` insertion at SS from 471.5 to 473.1 ps, port skew from 43.6 to 44.0 ps, run signoff-eco-release).
 
 Hand-off views
 --------------
@@ -465,7 +467,7 @@ These weaknesses come with the design and the kit, and they stay at the release:
    * - No metal fill
      - The GDS has filler cells but no metal fill. Fill it at the chip level.
    * - Partial DRC
-     - In run signoff-release the deck ran 258 rules on 68 of the 340 windows, and 20,003 markers in 17 rules that stock blocks also break were not judged. Run chip-level DRC over the block.
+     - In run signoff-1.0.1b the deck ran 258 rules on 68 of the 340 windows, and 19,806 markers in 17 rules that stock blocks also break were not judged. Run chip-level DRC over the block.
    * - No antenna rules
      - ASAP7 has no antenna rules, so no antenna check was made.
    * - One SPEF
@@ -477,8 +479,6 @@ These weaknesses come with the design and the kit, and they stay at the release:
    * - Pass time
      - With two lanes a pass takes 1,024 cycles, against 512 planned for four lanes. The locked limits now set 1,024 cycles for two lanes.
 
-The base revision is signed off (run signoff-release, SIGNOFF PASS). Its one open item, in ``signoff/pending``, is the hold-buffer count: 5,997 hold buffers on 15,193 flops (39.5%), against the implementation plan's aim of under a third. Each hold buffer adds area and leakage but no functional risk. Its setup slack at SS is +42.1 ps, because the post-route repair's hold buffers sit on its worst path (run routed-release).
+Release 1.0.1 is not signed off. Sign-off of the base revision (run signoff-1.0.1b) passed every check but ``clocks``: the ``core_clk`` port registers spread 78.7 ps at SS from their mean, against 65 ps, and 70 of 683 are over, the latest at the hint intake on the east edge (``u_hint.beat_data[77]``, 532.2 ps against a mean of 453.5 ps). Until the tree is balanced again, budget each ``core_clk`` port at the top level with this spread, or take release 1.0's views. The ECO revision keeps the base's tree and wires, and its sign-off (run signoff-eco-1.0.1b) fails on the same port skew, 77.5 ps at SS against 62.5 ps. Both revisions pass routing, DRC, LVS, timing at every corner, IR drop and the equivalence checks. The open items are listed in ``signoff/pending``, the hold-buffer count among them: 6,569 hold buffers on 15,191 flops (43.2%), against the implementation plan's aim of under a third.
 
-The outline follows the synthesized area, so it is 0.432 um narrower than at the RTL freeze (332.748 um against 333.180 um). Take the outline and pins from the LEF abstract of the revision that you use.
-
-The ECO revision is signed off at 1.25 ns (run signoff-eco-release, SIGNOFF PASS), with setup WNS +53.5 ps at SS and hold WNS +7.9 ps at FF, port skew within 44.0 ps and 4.5% SLVT. Its netlist passed the equivalence checks against the RTL (run eco-release-equiv), with 52 of 48,807 compare points resting on random simulation rather than a proof, as 53 do in the base. It shares the base's open hold-buffer item, with 11 more hold buffers. Both revisions' views passed the view check (32 items, 14 not judged).
+Release 1.0 (RTL of commit e9dbdfe) is signed off in both revisions (runs signoff-release and signoff-eco-release, SIGNOFF PASS) and is rebuilt from commit b20de11 (DBA engine release 1.0). Its outline and pins are those of release 1.0.1.
