@@ -17,8 +17,195 @@ set script [file normalize [info script]]
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 set release_file $reports/route_released_nets.txt
 set retry_file $reports/route_retry
+set check_file $reports/route_check
+set check_margin [eco_setting ECO_CHECK_MARGIN 1.0]
+set fix_rounds [eco_setting ECO_FIX_ROUNDS 4]
+set fix_file $reports/route_fix_nets.txt
+set fix_areas_file $reports/route_fix_areas.txt
+set fix_keepouts_file $reports/route_fix_keepouts.txt
+
+# A fix session routes again only the nets of the check's markers, from the last result, with every other
+# wire held; it runs with every pass and no further attempt
+if {[info exists ::env(ECO_FIX)]} {
+  set input $::env(ECO_FIX_START)
+  set start $::env(ECO_FIX_START)
+  set release_file $fix_file
+  set attempt $attempts
+}
 set_thread_count [eco_setting ECO_THREADS $::env(NUM_CORES)]
 file mkdir $reports
+
+# Design-rule check of an attempt's result around the nets that it routed
+# Each routed net's wire box, grown by ECO_CHECK_MARGIN um, is checked by the router's checker; boxes that
+# overlap are checked as one. A marker counts when it names a net routed in this round and a held one.
+# Markers on a single net, between two held nets or between two routed nets are the router's own
+# judgement of wires that it routed together, as in the flow's full routing, and are listed, not counted:
+# in run routed-1.0.1b two corner-spacing markers came back between the same two nets after both were
+# routed again together, with the router counting 0 violations. The nets of the counted markers, other
+# than the clock nets of a kept tree, are written for a fix session.
+if {[info exists ::env(ECO_ROUTE_CHECK)]} {
+  set check_start [clock seconds]
+  read_db $output
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round($check_margin * $dbu)}]
+  set routed [dict create]
+  set file [open $reports/route_changed_nets.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set routed $name 1
+  }
+  close $file
+  set clock_nets [dict create]
+  if {[eco_setting ECO_CLOCK_CHANGES stop] ne "route"} {
+    foreach net [eco_clock_nets $block [eco_setting ECO_CLOCK_PORTS "core_clk ahb_hclk"]] {
+      dict set clock_nets [$net getName] 1
+    }
+  }
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  dict for {name -} $routed {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        lappend xs [$shape xMin] [$shape xMax]
+        lappend ys [$shape yMin] [$shape yMax]
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $grow}] [expr {[tcl::mathfunc::min {*}$ys] - $grow}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $grow}] [expr {[tcl::mathfunc::max {*}$ys] + $grow}]]
+  }
+  # Merge overlapping boxes until none overlap
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box [lsort -integer -index 0 $boxes] {
+      lassign $box xl yl xh yh
+      set joined 0
+      for {set index 0} {$index < [llength $out]} {incr index} {
+        lassign [lindex $out $index] oxl oyl oxh oyh
+        if {$xl <= $oxh && $xh >= $oxl && $yl <= $oyh && $yh >= $oyl} {
+          lset out $index [list [expr {min($xl, $oxl)}] [expr {min($yl, $oyl)}] [expr {max($xh, $oxh)}] \
+            [expr {max($yh, $oyh)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  set area 0.0
+  foreach box $boxes {
+    lassign $box xl yl xh yh
+    set area [expr {$area + double($xh - $xl) * ($yh - $yl) / $dbu / $dbu}]
+  }
+  puts [format "ECO route check: %s, %d routed nets in %d boxes of %.0f um2" $::env(ECO_ROUTE_CHECK) \
+    [dict size $routed] [llength $boxes] $area]
+  set report $reports/route_check_[string map {" " _} $::env(ECO_ROUTE_CHECK)].rpt
+  set counted 0
+  set between_routed 0
+  set release {}
+  set areas {}
+  set keepouts {}
+  set fix_grow [expr {round([eco_setting ECO_FIX_GROW 0] * $dbu)}]
+  set index 0
+  set file [open $report w]
+  close $file
+  foreach box $boxes {
+    incr index
+    set part $reports/route_check_box.rpt
+    drt::check_drc -box $box -output_file $part -marker_name eco_check_$index
+    set file [open $part]
+    set text [read $file]
+    close $file
+    file delete $part
+    set file [open $report a]
+    puts -nonewline $file $text
+    close $file
+    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+      set names [lsort -unique [lmap token [regexp -all -inline {net:\S+} $marker] {string range $token 4 end}]]
+      if {[llength $names] < 2} {
+        continue
+      }
+      set touches 0
+      set held_net 0
+      foreach name $names {
+        if {[dict exists $routed $name]} {
+          set touches 1
+        } else {
+          set held_net 1
+        }
+      }
+      if {!$touches} {
+        continue
+      }
+      if {!$held_net} {
+        incr between_routed
+        puts "ECO route check: marker [string trim [lindex [split $marker \n] 0]] between routed nets $names, not counted"
+        continue
+      }
+      incr counted
+      puts "ECO route check: marker [string trim [lindex [split $marker \n] 0]] between $names"
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker -> \
+            mxl myl mxh myh mlayer]} {
+        lappend areas [list [expr {round($mxl * $dbu) - $fix_grow}] [expr {round($myl * $dbu) - $fix_grow}] \
+          [expr {round($mxh * $dbu) + $fix_grow}] [expr {round($myh * $dbu) + $fix_grow}]]
+      } else {
+        error "ECO route check: no box in marker [string trim $marker]"
+      }
+      # A marker against a kept clock wire gets a routing keep-out for the fix session, since the router
+      # does not judge the rule against that wire and would route the same way again
+      foreach name $names {
+        if {[dict exists $clock_nets $name]} {
+          lappend keepouts [list $mlayer [expr {round($mxl * $dbu)}] [expr {round($myl * $dbu)}] \
+            [expr {round($mxh * $dbu)}] [expr {round($myh * $dbu)}]]
+          break
+        }
+      }
+      foreach name $names {
+        if {![dict exists $clock_nets $name] && $name ni $release} {
+          lappend release $name
+        }
+      }
+    }
+  }
+  set file [open $fix_areas_file w]
+  foreach area $areas {
+    puts $file $area
+  }
+  close $file
+  set file [open $fix_keepouts_file w]
+  foreach keepout $keepouts {
+    puts $file $keepout
+  }
+  close $file
+  set file [open $check_file w]
+  puts $file $counted
+  foreach name $release {
+    puts $file $name
+  }
+  close $file
+  puts [format "ECO route check: %s, %d markers between routed and held nets, %d nets to route again, %d markers\
+between routed nets not counted, %.1f min" $::env(ECO_ROUTE_CHECK) $counted [llength $release] $between_routed \
+    [expr {([clock seconds] - $check_start) / 60.0}]]
+  exit
+}
 
 # Run each attempt in a session of its own, then compare the wires and time the result
 # A second detailed_route in one session starts from the first one's state, and there it stopped on the
@@ -30,7 +217,16 @@ if {$attempt == 0} {
   set round_start [clock seconds]
   file delete $release_file $retry_file
   set attempt 1
-  while {[catch {
+  file delete $check_file $fix_file
+  # ECO_RESUME=N starts at the rule check of attempt N's result, left by a round that stopped after it
+  if {[info exists ::env(ECO_RESUME)]} {
+    set attempt $::env(ECO_RESUME)
+    if {![file exists $output] || ![file exists $reports/route_changed_nets.txt]} {
+      error "ECO route: no result of attempt $attempt to resume from"
+    }
+    puts "ECO route of changed nets: resumed at the check of attempt $attempt's result $output"
+  }
+  while {![info exists ::env(ECO_RESUME)] && [catch {
     exec env ECO_ROUTE_ATTEMPT=$attempt $openroad -exit -no_init -no_splash -threads [thread_count] $script \
       >@ stdout 2>@ stderr
   }]} {
@@ -43,13 +239,67 @@ if {$attempt == 0} {
     file delete $retry_file
   }
 
+  # Check the rules around the routed nets, with the held nets ordinary again, and route the nets of each
+  # marker again from that result, every other wire held, until no marker is left
+  # The router reads a held wire as a fixed special wire and does not judge end-of-line and corner
+  # spacing against it, so it counted 0 violations where sign-off found 9 (run signoff-1.0.1). A first
+  # mend that released the held nets of the markers to a whole new attempt left 27 markers on the base's
+  # post-route repair after two attempts of 13 minutes each (run routed-1.0.1b), since each attempt
+  # routes all the changed nets again beside other held wires.
+  set routed_all [dict create]
+  set file [open $reports/route_changed_nets.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set routed_all $name 1
+  }
+  close $file
+  set fix 0
+  while 1 {
+    set label [expr {$fix ? "fix $fix" : "attempt $attempt"}]
+    exec env ECO_ROUTE_CHECK=$label $openroad -exit -no_init -no_splash -threads [thread_count] $script \
+      >@ stdout 2>@ stderr
+    set file [open $check_file]
+    set again [lassign [split [string trim [read $file]] \n] markers]
+    close $file
+    file delete $check_file
+    if {$markers == 0} {
+      break
+    }
+    if {$fix >= $fix_rounds || ![llength $again]} {
+      error "ECO route: $markers markers between routed nets and others after $label, [llength $again] nets to\
+route again"
+    }
+    incr fix
+    puts "ECO route of changed nets: fix $fix routes the [llength $again] nets of $markers markers again:\
+[lrange $again 0 9]"
+    set file [open $fix_file w]
+    puts $file [join $again \n]
+    close $file
+    set fix_start [file rootname $output]_fix_start.odb
+    file rename -force $output $fix_start
+    if {[catch {
+      exec env ECO_FIX=$fix ECO_FIX_START=$fix_start $openroad -exit -no_init -no_splash -threads [thread_count] \
+        $script >@ stdout 2>@ stderr
+    }]} {
+      error "ECO route: fix $fix failed"
+    }
+    file delete $fix_start
+    set file [open $reports/route_changed_nets.txt]
+    foreach name [split [string trim [read $file]] \n] {
+      dict set routed_all $name 1
+    }
+    close $file
+    set file [open $reports/route_changed_nets.txt w]
+    puts $file [join [dict keys $routed_all] \n]
+    close $file
+  }
+
   # Compare every wire with the start database, shapes and encoding; only the listed nets may differ
   set kept [expr {![catch {
     exec $openroad -python -exit -no_splash [file join $::eco_dir wire_diff.py] \
       --encoding --allowed $reports/route_changed_nets.txt $start $output >@ stdout 2>@ stderr
   }]}]
-  puts [format "ECO route of changed nets: done in attempt %d, other wires %s, %.1f min in all" $attempt \
-    [expr {$kept ? "kept" : "CHANGED"}] [expr {([clock seconds] - $round_start) / 60.0}]]
+  puts [format "ECO route of changed nets: done in attempt %d and %d fix sessions, other wires %s, %.1f min in all" \
+    $attempt $fix [expr {$kept ? "kept" : "CHANGED"}] [expr {([clock seconds] - $round_start) / 60.0}]]
   if {!$kept} {
     error "ECO route: wires of nets outside the routed list differ from $start"
   }
@@ -79,6 +329,14 @@ if {[file exists $release_file]} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $input
 set block [ord::get_db_block]
+# A fix session reads a routed result: its wires come back from the start copy like any other's
+if {[info exists ::env(ECO_FIX)]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set tech [$block getTech]
 set session_start [clock seconds]
 if {[info exists ::env(ECO_PRE_EDIT)]} {
@@ -161,11 +419,20 @@ foreach net $changed {
     lappend clock_changed [$net getName]
   }
 }
-if {[llength $clock_changed]} {
+# The base's post-route repair changes clock drivers on purpose (ECO_CLOCK_CHANGES=route): there a clock
+# net is routed when it changed and released like any other net, and the tree is not frozen.
+set clock_free [expr {[eco_setting ECO_CLOCK_CHANGES stop] eq "route"}]
+if {[llength $clock_changed] && !$clock_free} {
   error "ECO route: [llength $clock_changed] clock nets changed pins or cells, and the round keeps the clock tree:\
 [lrange $clock_changed 0 9]"
 }
-puts "ECO route of changed nets: [dict size $clock_nets] clock nets, all held"
+if {$clock_free} {
+  puts "ECO route of changed nets: [dict size $clock_nets] clock nets, [llength $clock_changed] of them changed;\
+clock nets are routed and released like other nets"
+  set clock_nets [dict create]
+} else {
+  puts "ECO route of changed nets: [dict size $clock_nets] clock nets, all held"
+}
 puts "ECO route of changed nets: [dict size $changed_cells] cells new, moved or resized,\
 [llength $changed] nets to route, [llength $to_hold] nets to hold,\
 [llength $unwired] nets removed or left without a wire"
@@ -405,11 +672,27 @@ dict for {name kind} $changed_cells {
 set held [dict create]
 set released 0
 set copy_start [clock seconds]
+# With ECO_FIX_GROW (um) set, a fix session also releases every net with a shape within that distance of
+# a marker, on any layer. In run routed-1.0.1b, at 0.5 um, two markers released 64 nets, whose new wires
+# made 10 markers against other held wires, so the default releases the markers' nets alone.
+set fix_areas {}
+set all_layers {}
+if {[info exists ::env(ECO_FIX)] && [eco_setting ECO_FIX_GROW ""] ne ""} {
+  set file [open $fix_areas_file]
+  foreach line [split [string trim [read $file]] \n] {
+    lappend fix_areas $line
+  }
+  close $file
+  foreach layer [$tech getLayers] {
+    lappend all_layers $layer
+  }
+}
 foreach net $to_hold {
   set wire [copy_wire [[$start_block findNet [$net getName]] getWire] $net]
   set shapes [wire_shapes $wire]
   if {![dict exists $clock_nets [$net getName]]
-      && ([dict exists $to_release [$net getName]] || [wire_reaches $shapes [list $m1] $changed_areas])} {
+      && ([dict exists $to_release [$net getName]] || [wire_reaches $shapes [list $m1] $changed_areas]
+        || ([llength $fix_areas] && [wire_reaches $shapes $all_layers $fix_areas]))} {
     odb::dbWire_destroy $wire
     lappend changed $net
     incr released
@@ -467,11 +750,41 @@ set passes [expr {$attempt < $attempts ? min($iterations, $retry_iterations) : $
 puts "ECO route of changed nets: attempt $attempt, [llength $changed] nets to route in up to $passes passes,\
 [dict size $held] held"
 set route_start [clock seconds]
+# A fix session keeps the routed nets off the markers against kept clock wires: each marker's box, grown
+# by the layer's pitch, is a routing obstruction on its layer until the route is done
+set obstructions {}
+if {[info exists ::env(ECO_FIX)] && [file exists $fix_keepouts_file]} {
+  set file [open $fix_keepouts_file]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name xl yl xh yh
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "ECO route: keep-out on unknown layer $name"
+    }
+    set grow [$layer getPitch]
+    lappend obstructions [odb::dbObstruction_create $block $layer [expr {$xl - $grow}] [expr {$yl - $grow}] \
+      [expr {$xh + $grow}] [expr {$yh + $grow}]]
+  }
+  close $file
+  puts "ECO route of changed nets: [llength $obstructions] keep-outs at markers against kept clock wires"
+}
+# With no net to route, the router is not started
 set failed [catch {
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $passes -verbose 1
+  if {[llength $changed]} {
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $passes -verbose 1
+  } else {
+    puts "ECO route of changed nets: no net to route"
+    close [open $reports/route_drc.rpt w]
+  }
 } message]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-set violations [expr {$failed ? -1 : [detailed_route_num_drvs]}]
+set violations [expr {$failed ? -1 : ([llength $changed] ? [detailed_route_num_drvs] : 0)}]
 puts [format "ECO route of changed nets: attempt %d took %.1f min and left %s" $attempt $route_minutes \
   [expr {$failed ? "an error: $message" : "$violations violations"}]]
 
