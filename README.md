@@ -69,7 +69,7 @@ The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run
 
 ## Release 1.0.1
 
-Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, and mends the ECO round so that it keeps the clock tree's wires. It is built from the branch `release-1.0.1`; commits on `main` after its merge also carry the working flow of release 1.1. The current layout is the second one. The base revision was built by `make route` and `make final` (run routed-1.0.1b, flow of commit 3cf5c62, its stamps later renamed to the hashes of commit 02dd7cd, whose changes only act in the ECO round) and signed off in run signoff-1.0.1b: every check passed but `clocks`, where `core_clk` port skew reads 78.7 ps at SS against 65 ps, so the base is not signed off (pending row `dba_engine:clocks`). The ECO revision at 1.25 ns was built by two rounds on that base, `make eco-timing` and `make eco-hold`, then `make eco` (run eco-1.0.1b, commits 02dd7cd and 7dfb0eb), and signed off in run signoff-eco-1.0.1b: every check passed but `clocks`, on the same port skew, so it is not signed off either (pending row `dba_engine_eco:clocks`).
+Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, and mends the ECO round so that it keeps the clock tree's wires. It is built from the branch `release-1.0.1`; commits on `main` after its merge also carry the working flow of release 1.1. The current layout is the second one. The base revision was built by `make route` and `make final` (run routed-1.0.1b, flow of commit 3cf5c62, its stamps later renamed to the hashes of commit 02dd7cd, whose changes only act in the ECO round) and went through sign-off in run signoff-1.0.1b: every check passed but `clocks`, where `core_clk` port skew reads 78.7 ps at SS against 65 ps, so the base is not signed off (pending row `dba_engine:clocks`). The ECO revision at 1.25 ns was built by two rounds on that base, `make eco-timing` and `make eco-hold`, then `make eco` (run eco-1.0.1b, commits 02dd7cd and 7dfb0eb), and went through sign-off in run signoff-eco-1.0.1b: every check passed but `clocks`, on the same port skew, so it is not signed off either (pending row `dba_engine_eco:clocks`).
 
 | Base figure | Requirement | Release 1.0.1 (routed-1.0.1b, signoff-1.0.1b) | Release 1.0 |
 |---|---|---|---|
