@@ -70,5 +70,5 @@ Sign-off (run signoff-eco-1.0.1b)
 
 Setup WNS in ``func`` at 1.25 ns was +50.0 ps at SS, +149.7 ps at TT and +172.2 ps at FF, hold WNS +25.9, +17.0 and +4.3 ps in both modes, clock-pin slew 57.1 ps at TT, IR drop 2.18% on VDD and 2.25% on VSS, power 100.25 mW at TT. The frozen check found 0 changes in logic, pins, pin order, outline, clock tree and V7 to M9, routing found no marker, and LVS, DRC (68 of 340 windows), equivalence, the gate-level bench, coverage and mutants passed. The own checks passed: place check, target check at 1.25 ns (4.3% SLVT, 1 of 17,214 endpoints under 50 ps of setup slack), scan shift and four-state reset simulations, and the clock wire check on all 3,163 clock nets. The port skew is the base's (run signoff-1.0.1b), since the rounds keep the tree and its wires.
 
-@@VIEWS@@
+``make views FLOW_VARIANT=eco`` rebuilt the ECO views from the hold round's final database and GDS, and ``make view-check FLOW_VARIANT=eco`` passed (32 items, 14 not judged).
 

@@ -69,7 +69,7 @@ The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run
 
 ## Release 1.0.1
 
-Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, and mends the ECO round so that it keeps the clock tree's wires. It is built from the branch `release-1.0.1`; commits on `main` after its merge also carry the working flow of release 1.1. The current layout is the second one. The base revision was built by `make route` and `make final` (run routed-1.0.1b, flow of commit 3cf5c62, its stamps later renamed to the hashes of commit 02dd7cd, whose changes only act in the ECO round) and signed off in run signoff-1.0.1b: every check passed but `clocks`, where `core_clk` port skew reads 78.7 ps at SS against 65 ps, so the base is not signed off (pending row `dba_engine:clocks`). The ECO revision at 1.25 ns was built by two rounds on that base, `make eco-timing` and `make eco-hold`, then `make eco` (run eco-1.0.1b, commits 02dd7cd and 7dfb0eb), and signed off in run signoff-eco-1.0.1b: every check passed but `clocks`, on the same port skew, so it is not signed off either (pending row `dba_engine_eco:clocks`).
+Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, and mends the ECO round so that it keeps the clock tree's wires. It is built from the branch `release-1.0.1`; commits on `main` after its merge also carry the working flow of release 1.1. The current layout is the second one. The base revision was built by `make route` and `make final` (run routed-1.0.1b, flow of commit 3cf5c62, its stamps later renamed to the hashes of commit 02dd7cd, whose changes only act in the ECO round) and went through sign-off in run signoff-1.0.1b: every check passed but `clocks`, where `core_clk` port skew reads 78.7 ps at SS against 65 ps, so the base is not signed off (pending row `dba_engine:clocks`). The ECO revision at 1.25 ns was built by two rounds on that base, `make eco-timing` and `make eco-hold`, then `make eco` (run eco-1.0.1b, commits 02dd7cd and 7dfb0eb), and went through sign-off in run signoff-eco-1.0.1b: every check passed but `clocks`, on the same port skew, so it is not signed off either (pending row `dba_engine_eco:clocks`).
 
 | Base figure | Requirement | Release 1.0.1 (routed-1.0.1b, signoff-1.0.1b) | Release 1.0 |
 |---|---|---|---|
@@ -106,7 +106,7 @@ Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline 
 | Equivalence with the RTL | proved | `equiv` and `rtl` passed on the hold round's netlist; 56 of 48,803 compare points on random simulation | 52 of 48,807 |
 | Electrical, clock-pin slew, IR, LVS, DRC, routing | as for the base | met; worst slew 0.260 ns at SS; clock pins 57.1 ps at TT; IR 2.18% VDD, 2.25% VSS; LVS clean; no judged DRC marker in 68 of 340 windows; 0 routing markers, 0 router violations | met |
 | Power | reported | 100.25 mW in `func` at TT at 1.25 ns (macros 92.62) | 100.21 mW |
-| Own checks, views | pass | place check, target check at 1.25 ns, scan shift and four-state reset simulations and the clock wire check passed; ECO views: see the record eco-1.0.1b | passed |
+| Own checks, views | pass | place check, target check at 1.25 ns, scan shift and four-state reset simulations and the clock wire check passed; ECO views rebuilt, view check passed (32 items, 14 not judged) | passed |
 
 Release 1.0.1 changes, against release 1.0:
 
