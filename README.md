@@ -106,7 +106,7 @@ Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline 
 | Equivalence with the RTL | proved | `equiv` and `rtl` passed on the hold round's netlist; 56 of 48,803 compare points on random simulation | 52 of 48,807 |
 | Electrical, clock-pin slew, IR, LVS, DRC, routing | as for the base | met; worst slew 0.260 ns at SS; clock pins 57.1 ps at TT; IR 2.18% VDD, 2.25% VSS; LVS clean; no judged DRC marker in 68 of 340 windows; 0 routing markers, 0 router violations | met |
 | Power | reported | 100.25 mW in `func` at TT at 1.25 ns (macros 92.62) | 100.21 mW |
-| Own checks, views | pass | place check, target check at 1.25 ns, scan shift and four-state reset simulations and the clock wire check passed; ECO views: see the record eco-1.0.1b | passed |
+| Own checks, views | pass | place check, target check at 1.25 ns, scan shift and four-state reset simulations and the clock wire check passed; ECO views rebuilt, view check passed (32 items, 14 not judged) | passed |
 
 Release 1.0.1 changes, against release 1.0:
 
