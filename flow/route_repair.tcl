@@ -5,6 +5,7 @@
 # database then goes to the route of the changed nets (DBA_REPAIR_REPAIRED), or every signal net is
 # routed again from its global-route guides.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DBA_FLOW)/port_registers.tcl
 load_design $::env(DBA_REPAIR_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 set output [expr {[info exists ::env(DBA_REPAIR_OUTPUT)] ? $::env(DBA_REPAIR_OUTPUT) : ""}]
@@ -68,6 +69,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Late leaves of the port registers take their input a level up the tree (port_registers.tcl), judged
+# on the extracted wires before any other change
+lift_late_leaves $block [find_port_registers $block] 40.0 8
+
 # Register clock pins over 85 ps of slew at the slow corner. Sign-off allows 60 ps at the typical
 # corner, where the routed tree's worst register pin had 84.6 ps and about 140 ps at the slow corner,
 # so 85 ps at the slow corner stands for about 51 ps at the typical one. A register file's clock pin
@@ -97,7 +102,10 @@ proc slow_clock_pins {limit macro_limit} {
 # than 10 um from the middle of its sink pins, moved there. The nets of the routed tree that broke the
 # limit were wire-bound: clknet_leaf_89_core_clk_regs (9 of the 10 register pins over 60 ps at the
 # typical corner) has its BUFx8 at one end of 19 sinks spread over 86 um, and upsizing the drivers
-# alone left the slew within 6 % of where it was (this stage's first trial).
+# alone left the slew within 6 % of where it was (this stage's first trial). A driver whose net also
+# feeds clock buffers is only upsized: moved, it lengthens the net above it and delays every register
+# below it (run routed-1.0.1b moved clkbuf_4_10__f_core_clk_regs 51.0 um, and the hint intake's port
+# registers under it arrived 32 ps later at SS).
 set larger {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set dbu [$block getDbUnitsPerMicron]
@@ -107,12 +115,16 @@ set upsized 0
 set moved 0
 dict for {net worst} $slow {
   set driver NULL
+  set branch 0
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
       continue
+    }
+    if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set branch 1
     }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -138,7 +150,9 @@ dict for {net worst} $slow {
   set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2}]
   set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2}]
-  if {hypot($dx, $dy) > 10 * $dbu} {
+  if {$branch} {
+    lappend action "not moved (feeds clock buffers)"
+  } elseif {hypot($dx, $dy) > 10 * $dbu} {
     lassign [$driver getLocation] x y
     $driver setLocation [expr {$x + $dx}] [expr {$y + $dy}]
     lappend action [format "moved %.1f um" [expr {hypot($dx, $dy) / $dbu}]]
