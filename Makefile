@@ -50,7 +50,7 @@ CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/ct
   flow/clock_leaves.tcl flow/scan_reorder.tcl)
 GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH) detail,)
-REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl flow/port_registers.tcl eco/common.tcl \
+REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl flow/tree_balance.tcl eco/common.tcl \
   eco/extract.tcl eco/route_changed.tcl eco/wire_diff.py flow/route_pre.tcl)
 HOLD_HASH := $(call chain_hash,$(REPAIR_HASH) $(BASE_HOLD_MARGIN) $(BASE_HOLD_SETUP_MARGIN) clock-free,eco/common.tcl \
   eco/extract.tcl eco/repair.tcl eco/route_changed.tcl eco/wire_diff.py flow/route_pre.tcl)

@@ -5,7 +5,7 @@
 # database then goes to the route of the changed nets (DBA_REPAIR_REPAIRED), or every signal net is
 # routed again from its global-route guides.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(DBA_FLOW)/port_registers.tcl
+source $::env(DBA_FLOW)/tree_balance.tcl
 load_design $::env(DBA_REPAIR_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 set output [expr {[info exists ::env(DBA_REPAIR_OUTPUT)] ? $::env(DBA_REPAIR_OUTPUT) : ""}]
@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Late leaves of the port registers take their input a level up the tree (port_registers.tcl), judged
+# Late leaves of the port registers take their input a level up the tree (tree_balance.tcl), judged
 # on the extracted wires before any other change
 lift_late_leaves $block [find_port_registers $block] 40.0 8
 
@@ -103,9 +103,10 @@ proc slow_clock_pins {limit macro_limit} {
 # limit were wire-bound: clknet_leaf_89_core_clk_regs (9 of the 10 register pins over 60 ps at the
 # typical corner) has its BUFx8 at one end of 19 sinks spread over 86 um, and upsizing the drivers
 # alone left the slew within 6 % of where it was (this stage's first trial). A driver whose net also
-# feeds clock buffers is only upsized: moved, it lengthens the net above it and delays every register
+# feeds clock buffers is not moved, since that lengthens the net above it and delays every register
 # below it (run routed-1.0.1b moved clkbuf_4_10__f_core_clk_regs 51.0 um, and the hint intake's port
-# registers under it arrived 32 ps later at SS).
+# registers under it arrived 32 ps later at SS): its registers get a leaf buffer of their own instead
+# (tree_balance.tcl).
 set larger {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set dbu [$block getDbUnitsPerMicron]
@@ -113,6 +114,7 @@ set slow [slow_clock_pins 85.0 50.0]
 puts "Route repair: [dict size $slow] clock nets with register pins over 85 ps (macros 50 ps) at the slow corner"
 set upsized 0
 set moved 0
+set splits 0
 dict for {net worst} $slow {
   set driver NULL
   set branch 0
@@ -151,7 +153,11 @@ dict for {net worst} $slow {
   set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2}]
   set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2}]
   if {$branch} {
-    lappend action "not moved (feeds clock buffers)"
+    set split [split_branch_registers $block $net $splits]
+    if {$split ne "NULL"} {
+      lappend action "registers on [$split getName]"
+      incr splits
+    }
   } elseif {hypot($dx, $dy) > 10 * $dbu} {
     lassign [$driver getLocation] x y
     $driver setLocation [expr {$x + $dx}] [expr {$y + $dy}]
@@ -161,7 +167,7 @@ dict for {net worst} $slow {
   puts [format "Route repair: clock net %s, %.1f ps, driver %s %s: %s" [$net getName] $worst [$driver getName] \
     $master [expr {[llength $action] ? [join $action ", "] : "left"}]]
 }
-puts "Route repair: $upsized clock drivers upsized, $moved moved"
+puts "Route repair: $upsized clock drivers upsized, $moved moved, $splits branch nets' registers on leaf buffers of their own"
 
 # Repair slew and capacitance with the flow's cells
 # The hold cells are barred again here, since as wire buffers they drove long nets past the slew limit.

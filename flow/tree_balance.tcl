@@ -1,4 +1,4 @@
-# Port registers and their balance on the routed tree
+# Balance of the routed clock tree: port registers and branch nets
 
 # The registers reached from the data ports through combinational cones, by the rule of the tree's
 # port-register check (cts_pre.tcl): the clock, reset and scan ports are left out, and the search
@@ -149,4 +149,52 @@ proc lift_late_leaves {block names limit_ps per_net} {
       $name $early $late [[$driver getNet] getName] [$upper_net getName] $gain]
   }
   puts "Port registers: $lifted late leaves lifted"
+}
+
+# Hangs the registers of a branch net, a clock net that also feeds clock buffers, on a leaf buffer of
+# their own at the middle of their clock pins, fed from the same net: BUFx8 for up to 20 registers, the
+# leaf size of the tree (cts.mk), and BUFx12 above. The tree's port balance hangs late port registers
+# on such nets (cts_post.tcl), whose routed wires then reach them with slow edges: in the first try of
+# run routed-1.0.1c, which lifted the late leaves but left these registers in place, the 30
+# hint-intake registers on clknet_4_10__leaf_core_clk_regs read up to 100 ps of clock-pin slew at TT
+# after routing, against 60 ps, 50 um from their driver. Returns the new buffer, or NULL where the net
+# has no register.
+proc split_branch_registers {block net index} {
+  set registers {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential] || [regexp {^ICG} [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "Branch split: no pin shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend registers $iterm
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $registers]} {
+    return NULL
+  }
+  set master [[ord::get_db] findMaster [expr {[llength $registers] > 20 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+  set buffer [odb::dbInst_create $block $master "clkbuf_branch_$index"]
+  set out [odb::dbNet_create $block "clknet_branch_$index"]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  puts [format "Branch split: %d registers of %s on %s (%s)" [llength $registers] [$net getName] \
+    [$buffer getName] [$master getName]]
+  return $buffer
 }
