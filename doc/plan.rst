@@ -208,7 +208,7 @@ Every register is a scan flop after the swap, with synchronous resets, in 16 cha
 
 Hold is repaired at both corners with a 10 ps margin, with ``scan_en`` free, so shift paths are repaired too. The flow's hold figure at the fast corner after global routing stood 2.3 ps above sign-off's on the routed layout (run routed-clock-leaves), and at a 20 ps margin 18,496 endpoints lay inside the margin after the tree. The platform bars the HB delay cells with every other ``*xp*`` cell, so the repair after the tree frees them. Slew and capacitance are repaired with 20% off the Liberty limits, because routed wires left 71 pins over the slew limit where estimated wires had met it (run routed-clock-layers).
 
-After detailed routing, a post-route repair stage reads the extracted wires at both corners, where its figures equalled sign-off's (run routed-repair). It upsizes the driver of each clock net with a register clock pin over 85 ps of slew at the slow corner (50 ps for a macro pin) and moves it to the middle of its sink pins when it stands more than 10 um away; it repairs slew and capacitance with 10% margins and hold with 10 ps at both corners, moving only new and resized cells. It then takes the wires off every signal net and routes all of them again from their guides, since the router, given only the changed nets beside the others' wires, did not converge. A slew swap then gives the LVT drivers of pins within 5% of a slew limit their SLVT twins, which keep the wires.
+After detailed routing, a post-route repair stage reads the extracted wires at both corners, where its figures equalled sign-off's (run routed-repair). The tree was balanced on estimated wires, and routed branch nets can be slower than that estimate, so the stage first lifts each leaf buffer whose latest port register arrives more than 40 ps after the port registers' mean: the leaf takes its input from the net above its driver, where the arrival estimate brings its port registers nearer the mean, at most 8 leaves to a net. It upsizes the driver of each clock net with a register clock pin over 85 ps of slew at the slow corner (50 ps for a macro pin) and moves it to the middle of its sink pins when it stands more than 10 um away. A driver whose net also feeds clock buffers is not moved, since that would delay every register below it; the registers on its net get a leaf buffer of their own at their middle instead. The stage repairs slew and capacitance with 10% margins and hold with 10 ps at both corners, moving only new and resized cells. It then routes only the changed nets beside the held wires of the routed database, runs the router's rule check around them, and routes the nets of each marker between a routed net and a held wire again until none is left. A hold round at 1.30 ns follows on the routed result, in the same way. A slew swap then gives the LVT drivers of pins within 5% of a slew limit their SLVT twins, which keep the wires.
 
 Derived sizes and margins
 -------------------------

@@ -1,19 +1,19 @@
 name,figure,value
 dba_engine,bench_pass_cycles,1024
 dba_engine,bench_report_credit_cycles,3
-dba_engine,cell_area_um2,11127.9
+dba_engine,cell_area_um2,11145.3
 dba_engine,core_area_um2,29098.4
 dba_engine,die_area_um2,30726
 dba_engine,excepted_endpoints,300
 dba_engine,exceptions,12
-dba_engine,hold_slack_ns,0.004051
+dba_engine,hold_slack_ns,0.007224
 dba_engine,max_delays_ns,11.3
 dba_engine,period_ns,1.3
-dba_engine,power_mw,98.3364
-dba_engine,setup_slack_ns,0.086528
+dba_engine,power_mw,98.3479
+dba_engine,setup_slack_ns,0.086163
 dba_engine,synth_cells,61253
 dba_engine,timed_endpoints,65334
-dba_engine,wire_length_um,580118
+dba_engine,wire_length_um,580959
 dba_engine_eco,bench_pass_cycles,1024
 dba_engine_eco,bench_report_credit_cycles,3
 dba_engine_eco,cell_area_um2,11131.5
