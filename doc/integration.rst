@@ -3,7 +3,7 @@ DBA engine integration notes
 
 ``dba_engine`` is the dynamic bandwidth allocation engine of an XGS-PON OLT. It serves four PON ports and 1,024 T-CONTs. It takes CTI hints from the fronthaul MAC on its east edge and DBRu reports from the burst receivers on its north edge, and it sends allocation structures to the four framers from its south edge. Software reaches its tables and registers over AHB-Lite on the west edge. The block is one flat level in ASAP7 with two reconciliation lanes, 12 memory macros and 15,191 scan flops. This is release 1.0.1. It comes in two revisions built from the same RTL (commit f73d3d7) on the same floorplan: the base revision runs ``core_clk`` at 1.30 ns and the ECO revision at 1.25 ns.
 
-The behaviour at the ports and registers is defined in the interface specification (DBA engine interface) and is not repeated here. Figures of the base revision come from run routed-1.0.1b, its sign-off run signoff-1.0.1b and the target check run after it on the same database. Figures of the ECO revision come from run eco-1.0.1b and its sign-off run signoff-eco-1.0.1b. The outline, the pins and their order are release 1.0's.
+The behaviour at the ports and registers is defined in the interface specification (DBA engine interface) and is not repeated here. Figures of the base revision come from run routed-1.0.1c, its sign-off run signoff-1.0.1c and the target check run after it on the same database. Figures of the ECO revision come from run eco-1.0.1c and its sign-off run signoff-eco-1.0.1c. The outline, the pins and their order are release 1.0's.
 
 Outline and pins
 ----------------
@@ -114,14 +114,14 @@ The two clocks are asynchronous to each other, and you should treat them as unre
      - Base
      - ECO
    * - Mean ``core_clk`` insertion delay at the registers and macros, slow and fast corners, and the spread of all sinks (target check)
-     - 484.1 ps (slow), 291.2 ps (fast); skew 238.8 and 175.6 ps
-     - 473.1 ps (slow), 281.4 ps (fast); skew 203.8 and 134.4 ps
+     - 483.1 ps (slow), 290.4 ps (fast); skew 223.7 and 142.1 ps
+     - 483.2 ps (slow), 290.4 ps (fast); skew 224.4 and 142.5 ps
    * - Farthest port register from the mean of ``core_clk``, at SS, TT and FF
-     - 78.7, 76.1 and 74.1 ps; 70, 63 and 59 of 683 port registers over 65 ps (open)
-     - 44.0, 35.7 and 29.9 ps, none over
+     - 59.2, 47.8 and 41.5 ps, none of 683 port registers over 65 ps
+     - 59.4, 48.0 and 41.7 ps, none of 683 over 62.5 ps
    * - Clock-pin slew at TT, worst and pins over 60 ps
      - 59.3 ps, none over
-     - 52.2 ps, none over
+     - 57.0 ps, none over
 
 Resets
 ^^^^^^
@@ -239,7 +239,7 @@ Each flop passes its inverted output (QN) to the next scan input, so the data is
 
 The lengths follow from the stitch, which cuts the flops into 32 bands of equal count and gives each chain two of them. The stitch writes the length, end flops and lockup latches of each chain to ``build/flow/reports/asap7/dba_engine/base/scan_chains.txt``. The ECO rounds keep the flops and their order in each chain.
 
-Each chain holds its ``ahb_hclk`` flops first and its ``core_clk`` flops after them, so it changes domain at most once, from ``ahb_hclk`` to ``core_clk``. Where it does, a DLLx1 latch (``scan_lockup_<i>``) on the clock of the last ``ahb_hclk`` flop drives the first ``core_clk`` flop. The latch is open while its clock is low, so with both clocks rising together it adds no shift cycle, and a chain shifts in as many cycles as it has flops. Which chains cross depends on the placement. The base layout has 4, on chains 7 to 10 (run routed-1.0.1b).
+Each chain holds its ``ahb_hclk`` flops first and its ``core_clk`` flops after them, so it changes domain at most once, from ``ahb_hclk`` to ``core_clk``. Where it does, a DLLx1 latch (``scan_lockup_<i>``) on the clock of the last ``ahb_hclk`` flop drives the first ``core_clk`` flop. The latch is open while its clock is low, so with both clocks rising together it adds no shift cycle, and a chain shifts in as many cycles as it has flops. Which chains cross depends on the placement. The base layout has 4, on chains 7 to 10 (runs routed-1.0.1b and routed-1.0.1c, which share their placement).
 
 Shift timing
 ^^^^^^^^^^^^
@@ -310,7 +310,7 @@ Sign-off computes the static IR drop and allows at most 3% on each rail. The ana
      - 98.29 mW, of which the macros 90.97 mW
      - 100.21 mW at 1.25 ns, of which the macros 92.62 mW
 
-The macros' power comes from the kit's placeholder memory views and makes up most of the figure (90.97 of 98.34 mW in run signoff-1.0.1b), so replace it with the figures of the memories that you use.
+The macros' power comes from the kit's placeholder memory views and makes up most of the figure (90.97 of 98.35 mW in run signoff-1.0.1c), so replace it with the figures of the memories that you use.
 
 Memories
 --------
@@ -419,7 +419,7 @@ The ECO makes one round with these repairs, in this order, and then a round of h
      - SLVT twins for the LVT drivers of pins over 304 ps at SS on the extracted wires
      - 5% under the 0.32 ns limit
 
-The hold margin is smaller than the setup margin because the base's post-route repair and hold round already leave every endpoint just above their own 10 ps hold margin, and no hold budget follows the period. After the repairs the round routes only the nets whose pins changed or whose cells are new, moved or of another footprint (``eco/route_changed.tcl``). Every other net, each clock net among them, keeps the base's wires, which the router sees as fixed shapes. The round keeps the clock cells do-not-touch, keeps new cells from under the clock wires on M1 and M2 while it legalizes them, and never routes a clock net again. After routing, the router's rule check runs around the routed nets, and the nets of any marker between a routed net and a kept wire are routed again. The ECO sign-off then compares every clock net's wires with the base's (own check ``clock-wires``). At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's database after its hold round and before the slew swap (``5_4_route_hold.odb``). In release 1.0.1 (run eco-1.0.1b) the first round found -2.1 ps of setup slack at 1.25 ns at SS and +5.2 ps of hold slack at FF before repair. It repaired 31 slew misses (28 buffers, 3 resized cells), setup with one load-splitting buffer and 32 resized cells (22 sized up, 10 Vt swaps), and 3 hold endpoints (4 hold buffers), and routed 91 nets in all, 72,225 held, with 17 rule-check markers mended by a fix session and the 9 left against clock wires by a second one with keep-outs. Routed, it read +50.0 ps of setup slack at SS and -4.1 ps of hold slack at FF, on one scan link. A second round (``make eco-hold``) repaired hold alone: 3 endpoints, 3 hold buffers, 7 nets routed, and then read +50.0 ps of setup slack at SS and +9.4 ps of hold slack at FF. Neither slew swap found a pin over 304 ps. The two rounds touched 55 of the base's 71,796 instances (0.08%): 36 added, 19 resized and 5 moved. The touched count runs after routing and the slew swap.
+The hold margin is smaller than the setup margin because the base's post-route repair and hold round already leave every endpoint just above their own 10 ps hold margin, and no hold budget follows the period. After the repairs the round routes only the nets whose pins changed or whose cells are new, moved or of another footprint (``eco/route_changed.tcl``). Every other net, each clock net among them, keeps the base's wires, which the router sees as fixed shapes. The round keeps the clock cells do-not-touch, keeps new cells from under the clock wires on M1 and M2 while it legalizes them, and never routes a clock net again. After routing, the router's rule check runs around the routed nets, and the nets of any marker between a routed net and a kept wire are routed again. The ECO sign-off then compares every clock net's wires with the base's (own check ``clock-wires``). At most 35% of the cells may be SLVT, and at most 5% of the base's instances may be added, resized, moved or removed, fill and tap cells aside. Only new cells and cells whose footprint changed are legalized, and the other cells stay where they are. A Vt swap keeps the footprint and the place. The round starts from the base's database after its hold round and before the slew swap (``5_4_route_hold.odb``). In release 1.0.1 (run eco-1.0.1c) the first round found +36.2 ps of setup slack at 1.25 ns at SS and +7.2 ps of hold slack at FF before repair. It repaired 29 slew misses (26 buffers, 3 resized cells), setup at its 50 ps margin with one load-splitting buffer and 4 resized cells (2 sized up, 2 Vt swaps), and 2 hold endpoints (2 hold buffers), and routed 74 nets in all, 72,411 held, with 16 rule-check markers mended by one fix session, which put keep-outs over the 4 markers against clock wires. Routed, it read +38.3 ps of setup slack at SS and -4.5 ps of hold slack at FF. A second round (``make eco-hold``) repaired hold alone: 3 endpoints, 3 hold buffers, 7 nets routed, and then read +38.3 ps of setup slack at SS and +9.6 ps of hold slack at FF. Neither slew swap found a pin over 304 ps. The two rounds touched 39 of the base's 71,964 instances (0.05%): 32 added, 7 resized and 3 moved. The touched count runs after routing and the slew swap.
 
 Release 1.0's round took the wires off every signal net, the clock nets included, and routed them all again, so its clock figures moved although no clock cell changed (mean ``core_clk`` insertion at SS from 471.5 to 473.1 ps, port skew from 43.6 to 44.0 ps, run signoff-eco-release).
 
@@ -467,7 +467,7 @@ These weaknesses come with the design and the kit, and they stay at the release:
    * - No metal fill
      - The GDS has filler cells but no metal fill. Fill it at the chip level.
    * - Partial DRC
-     - In run signoff-1.0.1b the deck ran 258 rules on 68 of the 340 windows, and 19,806 markers in 17 rules that stock blocks also break were not judged. Run chip-level DRC over the block.
+     - In run signoff-1.0.1c the deck ran 258 rules on 68 of the 340 windows, and 19,805 markers in 17 rules that stock blocks also break were not judged. Run chip-level DRC over the block.
    * - No antenna rules
      - ASAP7 has no antenna rules, so no antenna check was made.
    * - One SPEF
@@ -479,6 +479,6 @@ These weaknesses come with the design and the kit, and they stay at the release:
    * - Pass time
      - With two lanes a pass takes 1,024 cycles, against 512 planned for four lanes. The locked limits now set 1,024 cycles for two lanes.
 
-Release 1.0.1 is not signed off. Sign-off of the base revision (run signoff-1.0.1b) passed every check but ``clocks``: the ``core_clk`` port registers spread 78.7 ps at SS from their mean, against 65 ps, and 70 of 683 are over, the latest at the hint intake on the east edge (``u_hint.beat_data[77]``, 532.2 ps against a mean of 453.5 ps). Until the tree is balanced again, budget each ``core_clk`` port at the top level with this spread, or take release 1.0's views. The ECO revision keeps the base's tree and wires, and its sign-off (run signoff-eco-1.0.1b) fails on the same port skew, 77.5 ps at SS against 62.5 ps. Both revisions pass routing, DRC, LVS, timing at every corner, IR drop and the equivalence checks. The open items are listed in ``signoff/pending``, the hold-buffer count among them: 6,569 hold buffers on 15,191 flops (43.2%), against the implementation plan's aim of under a third.
+Release 1.0.1 is signed off in both revisions. Sign-off of the base revision (run signoff-1.0.1c) and of the ECO revision (run signoff-eco-1.0.1c) gave SIGNOFF PASS in ``func`` and ``shift`` at SS, TT and FF. The ``core_clk`` port registers stand within 59.2 ps of their mean at SS in the base and 59.4 ps in the ECO revision, against 65 and 62.5 ps, so budget each ``core_clk`` port at the top level with that spread; the latest is ``gen_lane[0].u_lane.file_wmask[144]`` in both. The open items are listed in ``signoff/pending``, the hold-buffer count among them: 6,735 hold buffers on 15,191 flops (44.3%), against the implementation plan's aim of under a third.
 
 Release 1.0 (RTL of commit e9dbdfe) is signed off in both revisions (runs signoff-release and signoff-eco-release, SIGNOFF PASS) and is rebuilt from commit b20de11 (DBA engine release 1.0). Its outline and pins are those of release 1.0.1.

@@ -6,13 +6,13 @@ The cooperative dynamic bandwidth allocation (DBA) engine of an XGS-PON OLT. Eac
 
 Release 1.0 is signed off in both revisions, and is rebuilt from commit b20de11 as its release note says (`doc/release.rst`). This section and the two tables below give release 1.0. The base revision at 1.30 ns is signed off: run signoff-release gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF on the layout of run routed-release, which `make final` built from an empty `build/` with the RTL of commit e9dbdfe and the flow of commit 5808f5e. The project's own checks passed on the same database (place check, target check, scan shift simulation, four-state reset simulation). The pending list holds one row, the hold-buffer count, which is an aim of the implementation plan and not a sign-off limit. The ECO revision at 1.25 ns is built from this base by one ECO round and signed off too; its figures are under ECO revision.
 
-Later commits carry release 1.0.1, the RTL of commit f73d3d7 laid out again with release 1.0's outline and pins. Its base revision passes every sign-off check but `core_clk` port skew, and its ECO revision is built; where it stands is under Release 1.0.1.
+Later commits carry release 1.0.1, the RTL of commit f73d3d7 laid out again with release 1.0's outline and pins. Both of its revisions are signed off (runs signoff-1.0.1c and signoff-eco-1.0.1c, SIGNOFF PASS); release 1.0.1 has no release note yet and `signoff run --release` has not been run on it. Its figures are under Release 1.0.1.
 
 ## RTL freeze
 
 The RTL was frozen at commit 1ff6269 and has changed twice since, each time for a failing test of the locked testbench. Commit e9dbdfe (release 1.0) keeps the read response through a core reset, so that a read caught by the reset never ends OKAY with 0. Commit f73d3d7 (release 1.0.1) ages the tag of a report that a pass used through the read bypass (DBA engine interface, Reconciliation, step 7), and puts a port into discard at once when a pass start copies a `READY_WAIT` below the cycles that its structure has already waited (DBA engine interface, Framer wait). Any further RTL change needs a reason from a report, a review finding or a failing test.
 
-The outline of release 1.0 is pinned in the flow from commit eecf1ff: a core of 330.588 x 88.020 um from (1.080, 2.160) um and a die of 332.748 x 92.340 um (30,726 um2, within its limit of 30,766 um2), 0.432 um narrower than the 333.180 x 92.340 um of the freeze. The north and south pin spans are pinned to release 1.0's from commit 6b85c5e (`DBA_PIN_SPANS`). The footprint check holds the LEF abstract's outline and every pin to release 1.0's record (`signoff/footprint-1.0.json`); it passes on the placed database of `make ci` and on the floorplan of run routed-1.0.1b. With the RTL of commit f73d3d7 synthesis gives 61,253 cells of 9,814.5 um2 with scan flops, 52.39% of the free area against the target of 52%.
+The outline of release 1.0 is pinned in the flow from commit eecf1ff: a core of 330.588 x 88.020 um from (1.080, 2.160) um and a die of 332.748 x 92.340 um (30,726 um2, within its limit of 30,766 um2), 0.432 um narrower than the 333.180 x 92.340 um of the freeze. The north and south pin spans are pinned to release 1.0's from commit 6b85c5e (`DBA_PIN_SPANS`). The footprint check holds the LEF abstract's outline and every pin to release 1.0's record (`signoff/footprint-1.0.json`); it passes on the placed database of `make ci`, on the floorplan of run routed-1.0.1b and on the routed abstract of run routed-1.0.1c. With the RTL of commit f73d3d7 synthesis gives 61,253 cells of 9,814.5 um2 with scan flops, 52.39% of the free area against the target of 52%.
 
 ## Targets and results
 
@@ -69,68 +69,66 @@ The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run
 
 ## Release 1.0.1
 
-Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, and mends the ECO round so that it keeps the clock tree's wires. It is built from the branch `release-1.0.1`; commits on `main` after its merge also carry the working flow of release 1.1. The current layout is the second one. The base revision was built by `make route` and `make final` (run routed-1.0.1b, flow of commit 3cf5c62, its stamps later renamed to the hashes of commit 02dd7cd, whose changes only act in the ECO round) and went through sign-off in run signoff-1.0.1b: every check passed but `clocks`, where `core_clk` port skew reads 78.7 ps at SS against 65 ps, so the base is not signed off (pending row `dba_engine:clocks`). The ECO revision at 1.25 ns was built by two rounds on that base, `make eco-timing` and `make eco-hold`, then `make eco` (run eco-1.0.1b, commits 02dd7cd and 7dfb0eb), and went through sign-off in run signoff-eco-1.0.1b: every check passed but `clocks`, on the same port skew, so it is not signed off either (pending row `dba_engine_eco:clocks`).
+Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, keeps the clock tree's wires through the ECO rounds, and balances the routed tree at the port registers. It is built from the branch `release-1.0.1`; commits on `main` after its merge also carry the working flow of release 1.1. The base revision was built by `make final` with the flow of commit 1aa9764 (run routed-1.0.1c): the post-route repair, the hold round, the slew swap and the final report ran from their start with the committed scripts, on the detailed routing of run routed-1.0.1b, whose stages have the same hashes and were not run again. Sign-off run signoff-1.0.1c gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF, and the own checks passed on the same database. The ECO revision at 1.25 ns was built on that base by `make eco` (run eco-1.0.1c: the rounds `eco-timing` and `eco-hold`, then the final report and GDS, each from its start), and sign-off run signoff-eco-1.0.1c gave SIGNOFF PASS; its own checks, the clock wire check among them, passed.
 
-| Base figure | Requirement | Release 1.0.1 (routed-1.0.1b, signoff-1.0.1b) | Release 1.0 |
+| Base figure | Requirement | Release 1.0.1 (routed-1.0.1c, signoff-1.0.1c) | Release 1.0 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL on `clocks` only: 27 checks passed; `core_clk` port skew over 65 ps (open, pending row `dba_engine:clocks`) | PASS |
-| Footprint against release 1.0 | outline and pins kept | outline and 719 pins as in release 1.0 (footprint check on the routed abstract: PASS) | the record |
-| Setup WNS in `func` | met at 1.30 ns | +86.5 ps SS, +199.8 ps TT, +222.2 ps FF; `shift` +4,865.1, +4,885.9, +4,898.6 ps; TNS 0 | +42.1, +201.0, +223.4 ps |
-| Hold WNS, both modes | met at every corner | +25.9 ps SS, +17.0 ps TT, +4.1 ps FF | +19.9, +12.4, +2.7 ps |
-| Port skew `core_clk` | within 65 ps | 78.7 ps SS, 76.1 ps TT, 74.1 ps FF, 70 of 683 port registers over at SS (worst `u_hint.beat_data[77]`, 532.2 ps against a mean of 453.5 ps): FAIL; `ahb_hclk` 2.3, 1.8, 1.7 ps | 43.6, 35.4, 29.6 ps |
-| Clock insertion (target check) | recorded | `core_clk` registers 484.1 ps mean at SS (436.8 to 620.1 ps, spread 183.3 ps), 291.2 ps at FF; 3,161 clock cells of 522.7 um2; SLVT 4.3% (3,074 of 71,784 cells); 0 of 17,214 endpoints under 50 ps of setup slack | 471.5 ps over all sinks |
+| Sign-off verdict | SIGNOFF PASS | PASS: 28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable | PASS |
+| Footprint against release 1.0 | outline and pins kept | outline and 719 pins as in release 1.0 (footprint check on the floorplan of run routed-1.0.1b, which this run shares, and on its routed abstract) | the record |
+| Setup WNS in `func` | met at 1.30 ns | +86.2 ps SS, +199.8 ps TT, +222.2 ps FF; `shift` +4,865.1, +4,885.9, +4,898.6 ps; TNS 0 | +42.1, +201.0, +223.4 ps |
+| Hold WNS, both modes | met at every corner | +24.2 ps SS, +17.0 ps TT, +7.2 ps FF | +19.9, +12.4, +2.7 ps |
+| Port skew `core_clk` | within 65 ps | 59.2 ps SS, 47.8 ps TT, 41.5 ps FF, no port register over (latest `gen_lane[0].u_lane.file_wmask[144]`, 511.8 ps against a mean of 452.6 ps at SS); `ahb_hclk` 2.3, 1.8, 1.7 ps | 43.6, 35.4, 29.6 ps |
+| Clock insertion (target check) | recorded | `core_clk` registers 483.2 ps mean at SS (433.1 to 605.0 ps, spread 171.9 ps), 290.4 ps at FF; 3,163 clock cells of 523.1 um2; SLVT 4.3% (3,082 of 71,952 cells); 0 of 17,214 endpoints under 50 ps of setup slack | 471.5 ps over all sinks |
 | Clock-pin slew | 60 ps at TT | 59.3 ps (`gen_lane[1].u_lane.table_rdata[31]`), no pin over | 51.9 ps |
-| Hold buffers | under a third of the flops (aim) | 6,569 on 15,191 flops (43.2%), open | 5,997 on 15,193 (39.5%) |
-| Cells, area | about 60,000 as placed | 61,253 after synthesis, 61,326 placed, 71,784 routed; 11,127.9 um2 | 60,576, 60,599, 70,685; 11,019 um2 |
-| Routing and DRC | no class of error beyond a stock block's | 0 router violations, 0 routing markers, 0 of 72,323 nets open; no judged DRC marker in 68 of 340 windows | the same |
+| Hold buffers | under a third of the flops (aim) | 6,735 on 15,191 flops (44.3%), open | 5,997 on 15,193 (39.5%) |
+| Cells, area | about 60,000 as placed | 61,253 after synthesis, 61,326 placed, 71,952 routed; 11,145.3 um2 | 60,576, 60,599, 70,685; 11,019 um2 |
+| Routing and DRC | no class of error beyond a stock block's | 0 router violations, 0 routing markers, 0 of 72,491 nets open; no judged DRC marker in 68 of 340 windows | the same |
 | IR drop | at most 3% per rail | 2.13% VDD, 2.20% VSS | 2.14%, 2.20% |
-| Power | reported | 98.34 mW in `func` at TT (macros 90.97, clock network 3.51) | 98.29 mW |
+| Power | reported | 98.35 mW in `func` at TT (macros 90.97, clock network 3.52) | 98.29 mW |
 | Electrical | Liberty's limits | met, worst slew 0.288 ns at SS | met, 0.289 ns |
-| Equivalence, LVS, crossings | as for release 1.0 | passed; 15,191 of 15,191 registers proved against the synthesized netlist; against the RTL 56 of 48,803 compare points rest on random simulation; LVS clean | passed |
+| Equivalence, LVS, crossings | as for release 1.0 | passed; 15,191 of 15,191 registers proved against the synthesized netlist; against the RTL 52 of 48,803 compare points rest on random simulation; LVS clean | passed |
 | Bench on RTL and netlist, coverage, mutants | as for release 1.0 | 15 of 15 tests, the gate-level bench 22 of 22 items; 99.65% lines, 98.81% branches; mutants 93.3%, control 100% | the same |
 | Scan | 16 chains within 10% | 16 chains of 949 and 950 flops, 4 lockup latches (chains 7 to 10) | 4 lockup latches |
 | Own checks | pass | place check, target check, scan shift simulation of all 16 chains and four-state reset simulation passed | passed |
 | Hand-off views | view check | base views rebuilt, view check passed (32 items, 14 not judged) | passed |
 
-| ECO figure | Requirement | Release 1.0.1 (eco-1.0.1b, signoff-eco-1.0.1b) | Release 1.0 |
+| ECO figure | Requirement | Release 1.0.1 (eco-1.0.1c, signoff-eco-1.0.1c) | Release 1.0 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL on `clocks` only: 28 checks passed; `core_clk` port skew over 62.5 ps, the base's (open, pending row `dba_engine_eco:clocks`) | PASS |
-| Instances touched | at most 5% of the start database's, fill and taps not counted | 55 of 71,796 (0.08%) over both rounds: 36 added, 19 resized, 5 moved, 0 removed | 33 of 70,697 (0.05%) |
-| Setup WNS in `func` at 1.25 ns | met at SS, TT and FF | +50.0 ps SS, +149.7 ps TT, +172.2 ps FF; `shift` +4,865.1, +4,885.8, +4,898.6 ps; TNS 0 | +53.5, +150.9, +173.4 ps |
-| Hold WNS | met at every corner, both modes | +25.9 ps SS, +17.0 ps TT, +4.3 ps FF, TNS 0 | +19.4, +14.0, +7.9 ps |
-| Port skew | within 62.5 ps at each corner | core_clk 77.5 ps SS, 75.2 ps TT, 73.3 ps FF, 70 of 683 port registers over at SS: FAIL | 44.0, 35.7, 29.9 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS: 29 checks passed; antenna, rebuilt, levels, faults and record not applicable | PASS |
+| Instances touched | at most 5% of the start database's, fill and taps not counted | 39 of 71,964 (0.05%) over both rounds: 32 added (26 slew buffers, 1 load-splitting buffer, 5 hold buffers), 7 resized, 3 moved, 0 removed | 33 of 70,697 (0.05%) |
+| Setup WNS in `func` at 1.25 ns | met at SS, TT and FF | +28.0 ps SS, +149.7 ps TT, +172.2 ps FF; `shift` +4,865.1, +4,885.9, +4,898.6 ps; TNS 0 | +53.5, +150.9, +173.4 ps |
+| Hold WNS | met at every corner, both modes | +24.3 ps SS, +17.0 ps TT, +9.6 ps FF, TNS 0 | +19.4, +14.0, +7.9 ps |
+| Port skew | within 62.5 ps at each corner | core_clk 59.4 ps SS, 48.0 ps TT, 41.7 ps FF, no port register over; ahb_hclk 2.3, 1.8, 1.7 ps | 44.0, 35.7, 29.9 ps |
 | Frozen against the base | logic, pins, pin order, outline, clock tree, V7 to M9 | 0 changes in each (the clock tree compared as cells, places and sinks) | 0 changes in each |
-| Clock wires against the base (own check `clock-wires`) | every clock net kept | PASS: 3163 clock nets, 15 of them without a wire in the base, 0 faults | every clock net routed again |
-| Nets routed by the rounds | the changed ones | first round 91 (with fix sessions), 72,225 held; hold round 7, 72,309 held | every signal net, 85.8 min |
-| Target check at 1.25 ns | SLVT at most 35%, endpoints under 50 ps under 5% | SLVT 4.3% (3,103 of 71,820 cells); 1 of 17,214 endpoints under 50 ps of setup slack | 4.5%, 0 of 17,216 |
-| Equivalence with the RTL | proved | `equiv` and `rtl` passed on the hold round's netlist; 56 of 48,803 compare points on random simulation | 52 of 48,807 |
-| Electrical, clock-pin slew, IR, LVS, DRC, routing | as for the base | met; worst slew 0.260 ns at SS; clock pins 57.1 ps at TT; IR 2.18% VDD, 2.25% VSS; LVS clean; no judged DRC marker in 68 of 340 windows; 0 routing markers, 0 router violations | met |
-| Power | reported | 100.25 mW in `func` at TT at 1.25 ns (macros 92.62) | 100.21 mW |
+| Clock wires against the base (own check `clock-wires`) | every clock net kept | PASS: 3,165 clock nets, 15 of them without a wire in the base, 0 faults | every clock net routed again |
+| Nets routed by the rounds | the changed ones | first round 74 (with one fix session), 72,411 held; hold round 7, 72,474 held | every signal net, 85.8 min |
+| Target check at 1.25 ns | SLVT at most 35%, endpoints under 50 ps under 5% | SLVT 4.3% (3,105 of 71,984 cells); 49 of 17,214 endpoints under 50 ps of setup slack (0.07% of the cells) | 4.5%, 0 of 17,216 |
+| Equivalence with the RTL | proved | `equiv` and `rtl` passed on the hold round's netlist; 52 of 48,803 compare points on random simulation | 52 of 48,807 |
+| Electrical, clock-pin slew, IR, LVS, DRC, routing | as for the base | met; worst slew 0.260 ns at SS; clock pins 57.0 ps at TT; IR 2.18% VDD, 2.25% VSS; LVS clean; no judged DRC marker in 68 of 340 windows; 0 routing markers, 0 router violations | met |
+| Power | reported | 100.26 mW in `func` at TT at 1.25 ns (macros 92.62, clock network 3.65) | 100.21 mW |
 | Own checks, views | pass | place check, target check at 1.25 ns, scan shift and four-state reset simulations and the clock wire check passed; ECO views rebuilt, view check passed (32 items, 14 not judged) | passed |
 
 Release 1.0.1 changes, against release 1.0:
 
 - RTL (commit f73d3d7): the two faults above, each found by a locked test that failed before the change and passes after it at 1.30 and 1.25 ns.
 - Constraints: `constraints/shift.sdc` and both sign-off configurations name the ready register as the synthesized netlist has it (`u_cfg.core_ready$_SDFF_PP0_`), the flow's strict constraint read judges each pattern of a list alone, and the reset crossing's reason says that both edges of each reset pass through two flops.
-- Footprint: the outline and the north and south pin spans are pinned to release 1.0's (`DBA_PIN_SPANS`), and the footprint check compares the abstract with release 1.0's record. The first layout of release 1.0.1 had moved 402 pins by 0.048 to 0.192 um, since those spans followed the register-file columns.
-- Post-route repair: it routes only the nets that it changed, beside the held wires of the routed database (`eco/route_changed.tcl` with the clock tree free), instead of every signal net, which took 108 minutes at 14 threads in run routed-1.0.1 and took hold at FF from +10 to -8.0 ps. A hold round at 1.30 ns follows it (`make route-hold`).
-- Changed-net route: the router sees a held wire as a fixed special wire and does not judge end-of-line and corner spacing against it, which left 9 sign-off markers in run signoff-1.0.1 and 23 in signoff-eco-1.0.1. After routing, the router's rule check now runs around the routed nets with every wire ordinary again; the nets of each marker between a routed net and a held wire are routed again from that result, with a routing keep-out over markers against a kept clock wire, until none is left. Markers between two routed nets are listed, not counted.
+- Footprint: the outline and the north and south pin spans are pinned to release 1.0's (`DBA_PIN_SPANS`), and the footprint check compares the abstract with release 1.0's record.
+- Post-route repair (`flow/route_repair.tcl`, `flow/tree_balance.tcl`): a clock leaf whose latest port register arrives over 40 ps after the port registers' mean on the extracted wires takes its input a level up the tree, where the arrival estimate brings it nearer the mean; a clock driver whose net also feeds clock buffers is upsized but not moved, and the registers on its net get a leaf buffer of their own. The repair then routes only the nets that it changed, beside the held wires of the routed database (`eco/route_changed.tcl` with the clock tree free), and a hold round at 1.30 ns follows (`make route-hold`).
+- Changed-net route: after routing, the router's rule check runs around the routed nets with every wire ordinary again, and the nets of each marker between a routed net and a held wire are routed again from that result, with a routing keep-out over markers against a kept clock wire, until none is left. Markers between two routed nets are listed, not counted.
 - ECO rounds: they keep every clock net, its buffers and its wires, route only the changed nets, keep new cells from under the clock wires on M1 and M2, and the ECO sign-off compares each clock net's wires with the base's (own check `clock-wires`). A second round repairs hold alone after the first (`make eco-hold`).
 
-The first layout of release 1.0.1 (runs routed-1.0.1, signoff-1.0.1, eco-1.0.1 and signoff-eco-1.0.1, flow of commits ba0d669 and 2feba2b) failed sign-off on routing in both revisions and moved 402 pins; its records stay under `runs/`. In the second layout the post-route repair's route, the first ECO round's route and the first ECO round's last steps were stopped and resumed by hand while the rule check and its fix sessions were written, and those stages' stamps were made by hand for the hashes of the committed files (records routed-1.0.1b and eco-1.0.1b list each step). A `make final` and `make eco` from an empty `build/` would repeat the stages up to detailed routing exactly, but the repair's and the first ECO round's routes would take another path through their fix sessions; that rebuild was not run.
+Earlier layouts of release 1.0.1 and their sign-offs (runs routed-1.0.1 and routed-1.0.1b, with their ECO rounds) did not pass sign-off; their records stay under `runs/`, and `runs/routed-1.0.1c.rst` says how the port skew of run routed-1.0.1b was traced.
 
 `eco/route.tcl`, which routed every signal net in release 1.0's ECO round (commit 5808f5e), stays in the tree and runs only with `ECO_ROUTE=route`. `flow/route_repair.tcl` still routes every signal net when it is given `DBA_REPAIR_OUTPUT` instead of `DBA_REPAIR_REPAIRED`, as release 1.0's flow (commit 5808f5e) and run routed-1.0.1 (commit ba0d669) ran it; `make route-repair` no longer does.
 
 ## Open items
 
-- Release 1.0.1's base is not signed off: `core_clk` port skew is 78.7 ps at SS against 65 ps, with 70 of 683 port registers over (run signoff-1.0.1b, pending row `dba_engine:clocks`); every other sign-off check passed. The first layout had 48.3 ps. This layout's post-route repair upsized and moved two register leaf drivers for clock-pin slew (`clkbuf_4_10__f_core_clk_regs` by 51.0 um, `clkbuf_4_11__f_core_clk_regs` by 25.0 um), which the first layout's did not, and clock-pin slew reads 59.3 ps at TT against 60; whether those leaves clock the late port registers at the hint intake has not been traced. The base needs its tree balanced at the port registers again, and both revisions need laying out and signing off again.
-- Release 1.0.1's ECO revision fails the same port skew (77.5 ps at SS against 62.5 ps, run signoff-eco-1.0.1b, pending row `dba_engine_eco:clocks`); its rounds keep the base's tree, so it follows the base's mend.
-- Hold buffers: 6,569 on 15,191 flops (43.2%) in release 1.0.1's base (run routed-1.0.1b) and 5,997 (39.5%) in release 1.0, over the plan's aim of a third (pending row `hold-buffers`).
-- The changed-net route's rule check counts only markers between a routed net and a held wire. Markers between two nets that it routed are listed and left to the router's judgement, as in full routing (one corner-spacing marker in the base's post-route repair, `_009750_` against a clock leaf net, run routed-1.0.1b); sign-off's routing check then found none in the base.
-- The post-route repair's route and the first ECO round's route of release 1.0.1 were resumed by hand at their rule checks, so those stages were not run once from their start with the committed scripts (Release 1.0.1).
+- Hold buffers: 6,735 on 15,191 flops (44.3%) in release 1.0.1's base (run routed-1.0.1c) and 5,997 (39.5%) in release 1.0, over the plan's aim of a third (pending row `hold-buffers`). The post-route repair's lift takes the registers under six leaves about 60 ps earlier, and placed 199 more hold buffers than the repair of run routed-1.0.1b.
+- Port skew margin: the latest `core_clk` port register at sign-off, `gen_lane[0].u_lane.file_wmask[144]`, stands 59.2 ps after the mean at SS in the base (run signoff-1.0.1c) and 59.4 ps in the ECO revision (run signoff-eco-1.0.1c), 3.1 ps inside the ECO revision's 62.5 ps. The post-route repair's lift judges 655 port registers, found as the tree's port-register check finds them, where sign-off counts 683, so it does not see that register.
+- The changed-net route's rule check counts only markers between a routed net and a held wire. Markers between two nets that it routed are listed and left to the router's judgement, as in full routing (4 corner-spacing markers in the base's post-route repair, run routed-1.0.1c); sign-off's routing check then found none in the base.
 - The report bounds of the interface specification (reports to one T-CONT from different ports accepted 25 or more cycles apart stay in order; the lead with other reports for the lane is at most 32 cycles) are derived from the report queues by hand. A bounded formal run on the intake found nothing beyond them within about 40 cycles of reset, the full proof timed out, and the bench does not test either bound.
 - Weaknesses: the Liberty models leave OCV derates and output hold out (view check report); sign-off's DRC ran 68 of 340 windows; the target check timed parasitics annotated straight after extraction until commit cd452b1, so the insertion delay, skew and margin figures of records before run routed-release are low.
-- Release 1.0 is made: `signoff run --release` gave SIGNOFF PASS on both configurations from clean clones beside the locked limits, on the same databases as the record runs. The base (`signoff/dba_engine.toml`, clone of commit c9524c2, run release-base) passed 29 checks, with the lock and the record, and its own checks passed again. The ECO revision (`signoff/dba_engine_eco.toml`, clone of commit f32fc9f, run release-eco) passed 30 checks. The deliverables and how to rebuild them are in the release note (`doc/release.rst`), which is release 1.0's.
+- Release 1.0 is made: `signoff run --release` gave SIGNOFF PASS on both configurations from clean clones beside the locked limits, on the same databases as the record runs. The base (`signoff/dba_engine.toml`, clone of commit c9524c2, run release-base) passed 29 checks, with the lock and the record, and its own checks passed again. The ECO revision (`signoff/dba_engine_eco.toml`, clone of commit f32fc9f, run release-eco) passed 30 checks. The deliverables and how to rebuild them are in the release note (`doc/release.rst`), which is release 1.0's. Release 1.0.1 is signed off in both revisions but not yet made: it has no release note, and `signoff run --release` has not been run on its configurations.
 
 ## Layout of the repository
 
@@ -165,7 +163,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make scan-sim`, `make scan-sim-cases` | shift simulation through all 16 chains of a placed or routed netlist, and its bad inputs |
 | `make xreset`, `make xreset-cases` | four-state reset simulation in Icarus (no control output unknown after reset), and its bad inputs |
 | `make target-check` | insertion delay and skew over all sinks and over register clock pins alone, cell area, SLVT share, endpoints under 50 ps and hold cells on paths under 100 ps of setup slack, at each corner |
-| `make route-repair` | post-route repair: register clock-pin slew, data slew and hold at 10 ps margin on extracted wires (`flow/route_repair.tcl`), then only the changed nets routed beside every other wire, the rule check around them with fix sessions, and fill (`eco/route_changed.tcl`) |
+| `make route-repair` | post-route repair: the port registers' late clock leaves lifted a level up the tree, register clock-pin slew, data slew and hold at 10 ps margin on extracted wires (`flow/route_repair.tcl`, `flow/tree_balance.tcl`), then only the changed nets routed beside every other wire, the rule check around them with fix sessions, and fill (`eco/route_changed.tcl`) |
 | `make slew-swap` | SLVT twins for the LVT drivers of nets within 5% of a slew limit on extracted wires, with footprint, pins and wires kept (`flow/slew_swap.tcl`) |
 | `make route-hold` | hold round at 1.30 ns on the repaired database: hold cells where hold is under 10 ps at FF, the clock tree kept, only the changed nets routed beside every other wire (`eco/repair.tcl`, `eco/route_changed.tcl`) |
 | `make hold-buffers` | hold buffers of a database by the endpoint class that they feed and by the stage whose database first holds them |
