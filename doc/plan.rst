@@ -210,7 +210,7 @@ Every register is a scan flop after the swap, with synchronous resets, in 16 cha
 
 Hold is repaired at both corners with ``scan_en`` free, so shift paths are repaired too, with a 10 ps margin after the tree, after global routing and after detailed routing. Each margin follows from what the routed layout lost against that stage's estimate at FF in release 1.0 (run measure-1.0): no endpoint lost more than 8.7 ps between the estimate after the tree or after global routing and the routed result, which leaves at least 1.3 ps, and the post-route repair's own figure lost 7.3 ps at the worst endpoint when every net was routed again, which leaves 2.7 ps at sign-off. A lower margin before routing would not cut the count, because the post-route repair buffers every endpoint that it finds under its own 10 ps. The ECO round's hold margin is at most the base's hold WNS at FF, which it reads at its start, so that it does not buffer the base's endpoints again. At a 20 ps margin 18,496 endpoints lay inside the margin after the tree (run routed-clock-leaves). The platform bars the HB delay cells with every other ``*xp*`` cell, so the repair after the tree frees them. Slew and capacitance are repaired with 20% off the Liberty limits, because routed wires left 71 pins over the slew limit where estimated wires had met it (run routed-clock-layers).
 
-After detailed routing, a post-route repair stage reads the extracted wires at both corners, where its figures equalled sign-off's (run routed-repair). It upsizes the driver, a buffer or a clock gate, of each clock net with a register clock pin over 85 ps of slew at the slow corner (50 ps for a macro pin) and moves it to the middle of its sink pins when it stands more than 10 um away. It repairs slew and capacitance with 10% margins, and hold with 10 ps at both corners, where no hold cell may take a path below 60 ps of setup slack. It moves only new and resized cells. It then takes the wires off every signal net and routes all of them again from their guides, since the router, given only the changed nets beside the others' wires, did not converge. A slew swap then gives the LVT drivers of pins within 5% of a slew limit their SLVT twins, which keep the wires.
+After detailed routing, a post-route repair stage reads the extracted wires at both corners, where its figures equalled sign-off's (run routed-repair). The tree was balanced on estimated wires, and routed branch nets can be slower than that estimate, so the stage first lifts each leaf buffer whose latest port register arrives more than 40 ps after the port registers' mean: the leaf takes its input from the net above its driver, where the arrival estimate brings its port registers nearer the mean, at most 8 leaves to a net. It upsizes the driver, a buffer or a clock gate, of each clock net with a register clock pin over 85 ps of slew at the slow corner (50 ps for a macro pin) and moves it to the middle of its sink pins when it stands more than 10 um away. A driver whose net also feeds clock buffers is not moved, since that would delay every register below it; the registers on its net get a leaf buffer of their own at their middle instead. It repairs slew and capacitance with 10% margins, and hold with 10 ps at both corners, where no hold cell may take a path below 60 ps of setup slack. It moves only new and resized cells. It then routes only the changed nets beside the held wires of the routed database, runs the router's rule check around them, and routes the nets of each marker between a routed net and a held wire again until none is left. A hold round at 1.30 ns follows on the routed result, in the same way. A slew swap then gives the LVT drivers of pins within 5% of a slew limit their SLVT twins, which keep the wires.
 
 Derived sizes and margins
 -------------------------
