@@ -26,7 +26,7 @@ The post-route repair lifted the late leaves (``lift_late_leaves``: a leaf whose
    Port registers: 6 late leaves lifted
    Route repair: clock net clknet_4_10__leaf_core_clk_regs, 120.8 ps, driver clkbuf_4_10__f_core_clk_regs BUFx8_ASAP7_75t_L: BUFx8_ASAP7_75t_L to BUFx12_ASAP7_75t_L, not moved (feeds clock buffers)
 
-On its routed result (``5_4_route_repair.odb``, extracted in an ad hoc session) the latest port register was +33.6 ps of the mean at SS and +28.3 ps at TT, but the 30 registers left on ``clknet_4_10__leaf_core_clk_regs`` read 96.6 to 99.9 ps of clock-pin slew at TT, against 60 ps. The run was stopped in its hold round.
+On its routed result (``5_4_route_repair.odb``, extracted in an ad hoc session) the latest port register was +33.6 ps of the mean at SS and +28.3 ps at TT, but the 30 registers left on ``clknet_4_10__leaf_core_clk_regs`` read up to 99.9 ps of clock-pin slew at TT (the 12 worst 96.6 to 99.9 ps; the session listed no more), against 60 ps. The run was stopped in its hold round.
 
 Second try (commit 1aa9764)
 ---------------------------
