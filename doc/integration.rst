@@ -28,11 +28,11 @@ The 717 signal pins lie on the die edge, each 0.192 um deep and one track (0.024
      - 134
    * - North
      - M5
-     - x = 102.924 to 223.596
+     - x = 102.876 to 223.356
      - 168
    * - South
      - M5
-     - x = 102.924 to 223.596
+     - x = 102.876 to 223.356
      - 285
    * - East
      - M4
@@ -301,14 +301,14 @@ Sign-off computes the static IR drop and allows at most 3% on each rail. The ana
      - Base
      - ECO
    * - IR drop on VDD
-     - 2.14% (15.0 mV)
-     - 2.19% (15.3 mV)
+     - 2.13% (14.9 mV)
+     - 2.18% (15.3 mV)
    * - IR drop on VSS
      - 2.20% (15.4 mV)
-     - 2.24% (15.7 mV)
+     - 2.25% (15.7 mV)
    * - Power in ``func`` at TT on the workload run, and the macros' part of it
-     - 98.29 mW, of which the macros 90.97 mW
-     - 100.21 mW at 1.25 ns, of which the macros 92.62 mW
+     - 98.35 mW, of which the macros 90.97 mW
+     - 100.26 mW at 1.25 ns, of which the macros 92.62 mW
 
 The macros' power comes from the kit's placeholder memory views and makes up most of the figure (90.97 of 98.35 mW in run signoff-1.0.1c), so replace it with the figures of the memories that you use.
 
@@ -450,7 +450,7 @@ Hand-off views
 
 The SDC views keep the board driver and load of the constraints, and their port delays name the reference register inside the block with ``-reference_pin``. Use them with the netlist and SPEF, where that pin exists.
 
-Each timing model is written with only the libraries of its corner loaded, because with several corners loaded each model took the slow corner's clock-to-output delays. The models are written from the functional constraints without ``set_driving_cell`` and ``set_load``, so their arcs start from ideal edges at the ports, and your drivers and loads apply at the top level. ``make view-check`` compares the abstract's pins and size with the routed database, and the SS and FF models with its flat timing, port group by port group. Each port must lie within 10 ps. It does not judge output hold, because the models give the clock-to-output arcs the late arrival only, nor the reset inputs, whose ``set_max_delay`` bounds the models cannot carry. The models' check arcs carry no derate. Time hold at the block's outputs and the reset bounds with the netlist, SPEF and SDC views. On the base views of run routed-release, the view check passed 32 items, and 14 were not judged (its report lists them).
+Each timing model is written with only the libraries of its corner loaded, because with several corners loaded each model took the slow corner's clock-to-output delays. The models are written from the functional constraints without ``set_driving_cell`` and ``set_load``, so their arcs start from ideal edges at the ports, and your drivers and loads apply at the top level. ``make view-check`` compares the abstract's pins and size with the routed database, and the SS and FF models with its flat timing, port group by port group. Each port must lie within 10 ps. It does not judge output hold, because the models give the clock-to-output arcs the late arrival only, nor the reset inputs, whose ``set_max_delay`` bounds the models cannot carry. The models' check arcs carry no derate. Time hold at the block's outputs and the reset bounds with the netlist, SPEF and SDC views. On the base views of run routed-1.0.1c and on the ECO views of run eco-1.0.1c, the view check passed 32 items each, and 14 were not judged in each (its report lists them).
 
 Open items and known weaknesses
 -------------------------------
