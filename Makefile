@@ -47,7 +47,7 @@ GPL_HASH := $(call chain_hash,$(FLOORPLAN_HASH),flow/place.mk flow/scan_stitch.t
 PLACE_HASH := $(call chain_hash,$(GPL_HASH),flow/resize_pre.tcl flow/fence_release.tcl flow/scan_enable_tree.tcl \
   flow/place_post.tcl)
 CTS_HASH := $(call chain_hash,$(PLACE_HASH),flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_probe.tcl \
-  flow/clock_gates.tcl flow/scan_reorder.tcl)
+  flow/clock_leaves.tcl flow/scan_reorder.tcl)
 GRT_HASH := $(call chain_hash,$(CTS_HASH),flow/route.mk flow/route_pre.tcl flow/route_post.tcl)
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH) detail,)
 REPAIR_HASH := $(call chain_hash,$(ROUTE_HASH) $(REPAIR_HOLD_MARGIN),flow/route_repair.tcl flow/tree_balance.tcl eco/common.tcl \
@@ -60,7 +60,7 @@ FINAL_HASH := $(call chain_hash,$(SWAP_HASH),flow/final.mk flow/final_pre.tcl)
 # A stamp is stale when its database is gone
 stale = $(if $(wildcard $(RESULTS)/$(1)),,force)
 
-.PHONY: all synth floorplan gpl place route-hold hold-buffers clock-power clock-power-cases gate-activity footprint-lef footprint-check footprint-cases route-repair slew-swap place-check check-cases flow-checks early bench ci \
+.PHONY: all synth floorplan gpl place stage-hashes stage-record record-check record-check-cases route-hold hold-buffers clock-power clock-power-cases gate-activity footprint-lef footprint-check footprint-cases route-repair slew-swap place-check check-cases flow-checks early bench ci \
   cts grt route final gds target-check signoff-base xreset xreset-cases scan-sim scan-sim-cases signoff force clean-flow
 
 all: place
@@ -143,7 +143,8 @@ early: gpl
 bench:
 	$(SIGNOFF) run signoff/dba_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench gpl flow-checks place-check check-cases footprint-check footprint-cases early xreset-cases scan-sim-cases
+ci: bench record-check record-check-cases gpl flow-checks place-check check-cases footprint-check footprint-cases early \
+  xreset-cases scan-sim-cases
 
 cts: $(STAMPS)/cts-$(CTS_HASH)
 $(STAMPS)/cts-$(CTS_HASH): $(call stale,4_cts.odb) | $(STAMPS)/place-$(PLACE_HASH)
@@ -255,6 +256,23 @@ signoff: final eco
 	CORE_PERIOD_PS=$(ECO_PERIOD_PS) DBA_SCAN_REPORT=$(REPORTS)/scan_chains.txt DBA_CLOCK_BASE=$(RESULTS)/6_final.odb \
 	  scripts/signoff_all.sh \
 	  $(ECO_DESIGN)/eco/6_final.odb signoff/dba_engine_eco.toml build/signoff/eco build/signoff/own-eco
+
+# Stage hashes of the two revisions' final layouts. runs/stage_hashes.txt holds those of the layouts
+# whose figures runs/signoff.csv records, and the record check compares them with this checkout's flow.
+STAGE_RECORD := runs/stage_hashes.txt
+stage-hashes:
+	@printf 'base %s\neco %s\n' $(FINAL_HASH) $(ECO_FINAL_HASH)
+
+stage-record:
+	{ echo "# Stage hashes of the final layouts whose figures runs/signoff.csv records"; \
+	  echo "# Written by make stage-record; checked by make record-check"; \
+	  $(MAKE) -s --no-print-directory stage-hashes; } > $(STAGE_RECORD)
+
+record-check:
+	scripts/record_check.sh $(STAGE_RECORD)
+
+record-check-cases:
+	scripts/record_check_cases.sh
 
 signoff-base: final
 	scripts/signoff_all.sh $(RESULTS)/6_final.odb

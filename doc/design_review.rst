@@ -151,7 +151,7 @@ The plan of the DBA engine was reviewed before design work by readers who had no
 Release 1.1
 -----------
 
-The plan's section on release 1.1 was read again before the work, from the requirements, the plan and the records of release 1.0, for faults that would make 1.1 miss its aims or break what 1.0 delivered. Rows whose cover is still to come say so.
+The plan's section on release 1.1 was read again before the work, from the requirements, the plan and the records of release 1.0, for faults that would make 1.1 miss its aims or break what 1.0 delivered. Rows whose cover is still to come say so. The fixes that name a script are in the flow of the 1.1 candidate, commit e6363b6; the flow of this commit is release 1.0.1's.
 
 .. list-table::
    :header-rows: 1

@@ -193,6 +193,28 @@ Power, clock and test
 
 The grid has M1 and M2 followpins, M5 straps over the core and the macros, and an M8 and M9 mesh that carries the current to block pins on M9. M6 and M7 carry no power, so signals use M1 to M7. Over the core the M5 straps stand 10.8 um apart. Each strap has a via stack down to every rail of its net, and at a 5.4 um pitch these stacks left the router 11 violations beside them, 3 of them shorts to VDD on M3 (run routed-clock-layers). The rails carry little current, so the wider pitch adds little drop. The via stacks from the M5 straps to M8 are at most four cuts tall: a stack as tall as the 0.8 um M8 strap left M6 pieces 774 nm tall, over the 640 nm maximum width of M6, and blocked the M6 tracks under the straps, which over the SRAMs are the only horizontal routing (run signoff-routed-two-lanes).
 
+``core_clk`` has one tree built by the stock builder from the root. Before the tree, the project's script checks that no port register is behind a clock gate, moves each of the 262 clock gates onto the median of its registers, and takes the macros' clock pins off. The builder then builds one small tree behind each gate and balances the gates as sinks against the free registers. The script estimates clock wires on M5 and gives the buffer list.
+
+After the tree the script edits the leaves and balances the tree in four steps:
+
+1. Each macro clock pin gets a BUFx4 of its own, driven from the first clock net up the tree whose arrival lies at least 100 ps before the register that shared the macro's net, so the macro captures no later than the registers that feed it launch.
+2. Each leaf buffer that lies more than 10 um from the median of its registers is moved onto that median, and each leaf whose registers spread over more than 20 um is split into groups, each with a buffer of its own. Leaves that hold port registers stay whole. The builder puts the leaf buffers of a gate's tree at its branch points, up to 108 um from their registers, and the routed clock pins had up to 428 ps of slew against 60 ps before this step (run signoff-routed-two-lanes). Splitting the leaves of port registers spread the port registers' arrivals to 155.2 ps from the mean (run routed-clock-leaves).
+3. Each clock gate whose registers arrive more than 10 ps from the mean of all registers of its clock moves up the tree, or gets BUFx2 cells ahead of its clock pin, in three passes. The registers behind one gate lie within 15 ps of each other on average, but the builder left the gates' means from 411 to 539 ps at the slow corner.
+4. Port registers more than 25 ps from their clock's mean are moved up the tree or delayed the same way.
+
+The SDC is read again after these steps, so that port budgets count from the mean clock arrival. Global routing is asked to keep clock nets on M4 to M7, whose resistance is half that of M2 and M3, but global routing applies that range only to clock nets that drive other clock buffers, so the leaf nets stay on the signal layers. The leaf edits keep those nets short.
+
+Every register is a scan flop after the swap, with synchronous resets, in 16 chains stitched by placement. Clock gates are kit ICG cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``, which reaches its 15,455 loads through a buffer tree of its own, built after global placement in groups of at most 32 loads within 15 um. Once the clock tree is built, the chains are reordered by clock leaf. Each chain keeps its flops, ports, domain order and lockup latch, but inside a domain the flops of one leaf follow each other, and leaves under one parent net come together. A link from QN to SI has no logic, so a link across leaves needed a delay cell wherever the capture clock came later: the reorder took SI pins missing hold before repair from 4,151 to 738 on the placement probe, and doubled the scan wire to about 63 mm.
+
+Hold is repaired at both corners with a 10 ps margin, with ``scan_en`` free, so shift paths are repaired too. The flow's hold figure at the fast corner after global routing stood 2.3 ps above sign-off's on the routed layout (run routed-clock-leaves), and at a 20 ps margin 18,496 endpoints lay inside the margin after the tree. The platform bars the HB delay cells with every other ``*xp*`` cell, so the repair after the tree frees them. Slew and capacitance are repaired with 20% off the Liberty limits, because routed wires left 71 pins over the slew limit where estimated wires had met it (run routed-clock-layers).
+
+After detailed routing, a post-route repair stage reads the extracted wires at both corners, where its figures equalled sign-off's (run routed-repair). The tree was balanced on estimated wires, and routed branch nets can be slower than that estimate, so the stage first lifts each leaf buffer whose latest port register arrives more than 40 ps after the port registers' mean: the leaf takes its input from the net above its driver, where the arrival estimate brings its port registers nearer the mean, at most 8 leaves to a net. It upsizes the driver of each clock net with a register clock pin over 85 ps of slew at the slow corner (50 ps for a macro pin) and moves it to the middle of its sink pins when it stands more than 10 um away. A driver whose net also feeds clock buffers is not moved, since that would delay every register below it; the registers on its net get a leaf buffer of their own at their middle instead. The stage repairs slew and capacitance with 10% margins and hold with 10 ps at both corners, moving only new and resized cells. It then routes only the changed nets beside the held wires of the routed database, runs the router's rule check around them, and routes the nets of each marker between a routed net and a held wire again until none is left. A hold round at 1.30 ns follows on the routed result, in the same way. A slew swap then gives the LVT drivers of pins within 5% of a slew limit their SLVT twins, which keep the wires.
+
+Release 1.1 candidate clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow of this commit builds the tree, chains and hold repair above, which are release 1.0.1's. Release 1.1's candidate, trial M, changes them as below. Its flow is that of commit e6363b6, which this commit does not build, and none of the figures in this section is of a routed layout.
+
 ``core_clk`` has one tree built by the stock builder from the root. Of its 15,197 registers, 12,836 sit behind clock gates, and in the workload a gate passes the clock in 2.3% of the cycles on average (0.23% at the median), so a gate high in the tree saves the power of everything below it. Before the tree, the project's script checks that no port register is behind a clock gate, takes the macros' clock pins off, and clones the gates whose registers spread: a gate's registers are halved along the longer side of their box until each group spans at most 60 um and holds at most 64 registers, and each group gets a gate of its own at its median, with the original's clock, enable and test enable. The 262 gates of the netlist become 451. The builder is then asked for one tree from each clock port with no insertion delay of sinks, so the gates are sinks of that tree beside the free registers, and the gated nets get no tree from the builder. Left to itself, the builder built a second tree for the gates, two or three levels behind each gate, and delayed the free registers' tree by four buffers, about 100 ps at SS, to meet them (release 1.0).
 
 After the tree the script edits and balances it in these steps:

@@ -38,7 +38,7 @@ The repository at the release commit holds the RTL, the memory models, the testb
 Rebuilding
 ----------
 
-Every deliverable can be rebuilt from a clean checkout of the release commit (697a717), or of commit b20de11, whose flow inputs are the same. Later commits carry release 1.0.1 (the RTL of commit f73d3d7, a hold round after the post-route repair and an ECO round that keeps the clock wires) and the working flow of release 1.1, which changes the clock tree and the hold repair, so a checkout of a later commit does not rebuild release 1.0. The flow runs from ``$FLOW_HOME`` (``/opt/orfs/flow`` unless you set it). The stages up to global routing use ``NUM_CORES`` threads (8 unless you set it), and each detailed routing, of the flow, of the post-route repair and of the ECO round, uses 14 (``ROUTE_CORES``, ``REPAIR_CORES`` and ``ECO_THREADS``). Runs repeat exactly only at a fixed thread count, so keep these counts to rebuild the release. A flow stage runs again only when the content of its inputs changes. From an empty ``build/`` the base revision took 3 h 29.5 min to its GDS in run measure-1.0, with the machine shared for most of the run, of which detailed routing took 93.0 min and the post-route repair 86.3 min. Run measure-1.0 did not rebuild the ECO round. Its routing of every signal net took 85.8 min at 14 threads in run eco-release, so the round takes more than one and a half hours.
+Every deliverable can be rebuilt from a clean checkout of the release commit (697a717), or of commit b20de11, whose flow inputs are the same. Later commits carry release 1.0.1 (the RTL of commit f73d3d7, a hold round after the post-route repair and an ECO round that keeps the clock wires) and commits up to e6363b6 also the candidate flow of release 1.1, which changes the clock tree and the hold repair, so a checkout of a later commit does not rebuild release 1.0. The flow runs from ``$FLOW_HOME`` (``/opt/orfs/flow`` unless you set it). The stages up to global routing use ``NUM_CORES`` threads (8 unless you set it), and each detailed routing, of the flow, of the post-route repair and of the ECO round, uses 14 (``ROUTE_CORES``, ``REPAIR_CORES`` and ``ECO_THREADS``). Runs repeat exactly only at a fixed thread count, so keep these counts to rebuild the release. A flow stage runs again only when the content of its inputs changes. From an empty ``build/`` the base revision took 3 h 29.5 min to its GDS in run measure-1.0, with the machine shared for most of the run, of which detailed routing took 93.0 min and the post-route repair 86.3 min. Run measure-1.0 did not rebuild the ECO round. Its routing of every signal net took 85.8 min at 14 threads in run eco-release, so the round takes more than one and a half hours.
 
 Base revision
 ^^^^^^^^^^^^^

@@ -3,9 +3,8 @@
 # Rounds and margins
 ECO_PERIOD_PS ?= 1250
 ECO_SETUP_MARGIN ?= 50
-# Hold is the base's at 1.25 ns, since no hold budget follows the period. The round lowers this margin
-# to the base's own hold WNS at the fast corner where that is smaller (eco/repair.tcl), so that it
-# never buffers the base's endpoints again.
+# Hold is the base's at 1.25 ns, since no hold budget follows the period. The base's repair leaves its
+# endpoints just above its own 10 ps margin, so a wider margin here would buffer most of them again.
 ECO_HOLD_MARGIN ?= 8
 ECO_CAP_MARGIN ?= 10
 
@@ -37,9 +36,11 @@ ECO_FILES := eco/eco.mk eco/common.tcl eco/extract.tcl eco/repair.tcl eco/route.
   flow/sdc_strict.tcl \
   flow/route_pre.tcl constraints/func.sdc constraints/common.sdc
 
-# Round hash: it chains the base's repair hash, so a new base reruns the round
+# Round hash: it chains the base's repair hash, so a new base reruns the round. The base's path counts
+# from the checkout's root, so that every checkout of one commit gives the same hash.
 ECO_TIMING_HASH := $(call chain_hash,$(HOLD_HASH) timing $(ECO_ROUTE) $(ECO_PERIOD_PS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-  $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLVT_LIMIT) $(ECO_TOUCH_LIMIT) $(abspath $(ECO_BASE)),$(ECO_FILES))
+  $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLVT_LIMIT) $(ECO_TOUCH_LIMIT) \
+  $(patsubst $(CURDIR)/%,%,$(abspath $(ECO_BASE))),$(ECO_FILES))
 ECO_HOLD_HASH := $(call chain_hash,$(ECO_TIMING_HASH) hold,)
 ECO_FINAL_HASH := $(call chain_hash,$(ECO_HOLD_HASH) final,flow/config.mk flow/final.mk flow/final_pre.tcl)
 

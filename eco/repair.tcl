@@ -33,17 +33,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 eco_read_parasitics $input $reports/repair_start.spef
 eco_timing "before repair" $reports/repair_start
 
-# Hold the hold margin at or below the start's own hold WNS at the fast corner. A wider margin buffers
-# again every endpoint that the base's repair left between its final figure and the margin.
-set start_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-if {$start_hold < $hold_margin} {
-  puts [format "ECO repair: hold margin lowered from %s ps to the start's hold WNS at the fast corner, %.1f ps" \
-    $hold_margin [expr {max(0.0, $start_hold)}]]
-  set hold_margin [expr {max(0.0, $start_hold)}]
-} else {
-  puts [format "ECO repair: hold margin %s ps, the start's hold WNS at the fast corner %.1f ps" $hold_margin $start_hold]
-}
-
 # Record cells and connections before any change
 set cells_before [eco_cells $block]
 set nets_before [dict create]

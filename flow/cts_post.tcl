@@ -3,42 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Move the buffer that the core clock port drives next to the pin, with a repeater halfway to the
-# tree's root. The builder's repair put it 90 um into the die, and the board's driver then took 47 ps
-# at SS to charge that wire.
-set port [$block findBTerm core_clk]
-set driven [lmap iterm [[$port getNet] getITerms] {$iterm getInst}]
-if {[llength $driven] != 1 || ![regexp {^BUF} [[[lindex $driven 0] getMaster] getName]]} {
-  error "Clock tree: core_clk drives [llength $driven] cells, expected one buffer"
-}
-set first [lindex $driven 0]
-set root_net [[$first findITerm Y] getNet]
-set roots {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend roots $iterm
-  }
-}
-if {[llength $roots] != 1} {
-  error "Clock tree: [$first getName] drives [llength $roots] pins, expected the tree's root"
-}
-set box [[lindex [$port getBPins] 0] getBBox]
-lassign [[lindex $roots 0] getAvgXY] - root_x root_y
-set pin_x [expr {[$box xMax] + 2 * $dbu}]
-$first setLocation $pin_x [$box yMin]
-set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_root_repeater]
-set middle [odb::dbNet_create $block clknet_root_repeater]
-$middle setSigType CLOCK
-[lindex $roots 0] disconnect
-[$repeater findITerm A] connect $root_net
-[$repeater findITerm Y] connect $middle
-[lindex $roots 0] connect $middle
-$repeater setLocation [expr {($pin_x + $root_x) / 2}] [expr {([$box yMin] + $root_y) / 2}]
-$repeater setPlacementStatus PLACED
-$repeater setSourceType TIMING
-puts [format "Clock tree: %s moved next to the core_clk pin, repeater at %.1f um" [$first getName] \
-  [expr {($pin_x + $root_x) / 2.0 / $dbu}]]
-
 # Hang each macro clock pin on a buffer of its own, driven from the clock net whose arrival lies
 # about 100 ps ahead of the nearest register that shared its net. The macro pin (25 fF) then adds
 # no load to a leaf, and the macro captures a little before the registers that feed it launch, which
@@ -93,19 +57,19 @@ foreach entry $::macro_clocks {
   incr index
 }
 
-# Leaf buffers for the gates that span more than one leaf and for the free registers, those gates fed
-# a level up, clock buffers sized, then the tree's leaves to within 15 ps of their clock's mean, the
-# leaf drivers to within 20 ps and the port registers to within 25 ps of theirs
-set gates [build_gate_leaves $block $::env(DBA_LEAF_SPAN) $::env(DBA_LEAF_REGISTERS)]
-drive_free_registers $block core_clk $::env(DBA_LEAF_SPAN) $::env(DBA_LEAF_REGISTERS)
-lift_clock_gates $block $gates 8
+# Leaf clock buffers onto their registers, and leaves that spread too far split (clock_leaves.tcl)
+source $::env(DBA_FLOW)/clock_leaves.tcl
+move_clock_leaves $block 10.0
+set keep [dict create]
+foreach name $::port_registers {
+  dict set keep $name 1
+}
+split_clock_leaves $block 20.0 $keep
+
+# Bring each clock gate's registers to within 10 ps of their clock's mean arrival, then the port
+# registers to within 25 ps
 detailed_placement
-size_clock_buffers $block 50.0 25.0
-balance_clock_leaves $block 15.0 2
-balance_clock_leaves $block 15.0 2
-feed_clock_gates $block 20.0 3 2
-detailed_placement
-size_clock_buffers $block 50.0 25.0
+balance_clock_gates $block 10.0 3
 estimate_parasitics -placement
 balance_port_registers $block $::port_registers 25.0
 

@@ -65,6 +65,45 @@ if {[llength $gated]} {
 puts "Clock check: [dict size $registers] port registers, none behind a clock gate"
 set ::port_registers [lmap inst [dict keys $registers] {$inst getName}]
 
+# Move each clock gate onto the median of its registers, then legalize. The placer puts a gate by
+# its enable logic, up to 100 um from its registers, and the builder then hangs the gate's whole
+# subtree on one long wire, which made the gated trees late against the free tree (core_clk skew
+# 121.9 ps at the slow corner, run routed-clock-layers).
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  lassign [[$inst findITerm GCLK] getAvgXY] - gx gy
+  set distance [expr {double(abs($gx - $x) + abs($gy - $y)) / $dbu}]
+  set farthest [expr {max($farthest, $distance)}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  incr moved
+}
+detailed_placement
+puts [format "Clock preparation: %d clock gates moved onto their registers, the farthest %.1f um" $moved $farthest]
+
 # Take the macros' clock pins off before the tree, so the builder gives them no tree of their own.
 # Each is later hung on the leaf that clocks the nearest register of its old net.
 set ::macro_clocks {}
@@ -101,11 +140,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock preparation: [llength $::macro_clocks] macro clock pins taken off the tree"
-
-# Clone the clock gates whose registers spread, and legalize. The builder gave each gate a tree of its
-# own at its own depth, and balancing those trees afterwards with delay buffers set the insertion of
-# every register (471.5 ps mean at SS in release 1.0). Here each gate is a sink of the one tree, and
-# gets leaf buffers of its own after the tree (cts_post.tcl).
-source $::env(DBA_FLOW)/clock_gates.tcl
-clone_clock_gates $block $::env(DBA_GATE_SPAN) $::env(DBA_GATE_REGISTERS)
-detailed_placement

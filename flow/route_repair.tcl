@@ -98,18 +98,17 @@ proc slow_clock_pins {limit macro_limit} {
   return $nets
 }
 
-# Each clock net with such pins gets its driver, a buffer or a clock gate, one size larger and, where
-# the driver stands more than 10 um from the middle of its sink pins, moved there. The nets of the
-# routed tree that broke the limit were wire-bound: clknet_leaf_89_core_clk_regs (9 of the 10
-# register pins over 60 ps at the typical corner) has its BUFx8 at one end of 19 sinks spread over
-# 86 um, and upsizing the drivers alone left the slew within 6 % of where it was (this stage's first
-# trial). A driver whose net also feeds clock buffers is not moved, since that lengthens the net above
-# it and delays every register below it (run routed-1.0.1b moved clkbuf_4_10__f_core_clk_regs 51.0 um,
-# and the hint intake's port registers under it arrived 32 ps later at SS): its registers get a leaf
-# buffer of their own instead (tree_balance.tcl).
+# Each clock net with such pins gets its driver one size larger and, where the driver stands more
+# than 10 um from the middle of its sink pins, moved there. The nets of the routed tree that broke the
+# limit were wire-bound: clknet_leaf_89_core_clk_regs (9 of the 10 register pins over 60 ps at the
+# typical corner) has its BUFx8 at one end of 19 sinks spread over 86 um, and upsizing the drivers
+# alone left the slew within 6 % of where it was (this stage's first trial). A driver whose net also
+# feeds clock buffers is not moved, since that lengthens the net above it and delays every register
+# below it (run routed-1.0.1b moved clkbuf_4_10__f_core_clk_regs 51.0 um, and the hint intake's port
+# registers under it arrived 32 ps later at SS): its registers get a leaf buffer of their own instead
+# (tree_balance.tcl).
 set larger {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set dbu [$block getDbUnitsPerMicron]
 set slow [slow_clock_pins 85.0 50.0]
 puts "Route repair: [dict size $slow] clock nets with register pins over 85 ps (macros 50 ps) at the slow corner"
@@ -175,11 +174,9 @@ puts "Route repair: $upsized clock drivers upsized, $moved moved, $splits branch
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
 
-# Repair hold at both corners with the hold cells freed. A hold cell may not take a path below 60 ps
-# of setup slack at 1.30 ns: with no setup margin, this step put HB4xp67 cells on the common part of
-# the worst path and took setup WNS at SS from +134.8 to +42.1 ps (run routed-release).
+# Repair hold at both corners with the hold cells freed
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(DBA_REPAIR_HOLD_MARGIN) -setup_margin 60 -verbose
+repair_timing -hold -hold_margin $::env(DBA_REPAIR_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 20 -verbose
 
 # Legalize the new and resized cells, then unlock the rest

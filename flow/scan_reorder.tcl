@@ -248,17 +248,6 @@ proc group_order {records level depth start end} {
   }
   set items [lmap group $members {group_ends $group}]
   set sequence [short_path $items $start $end]
-
-  # Visit the leaves under one parent latest clock first, so that every link between two leaves
-  # launches no earlier than it captures
-  if {$level == $depth - 1 && [info exists ::scan_leaf_arrival]} {
-    set keyed {}
-    for {set index 0} {$index < [llength $members]} {incr index} {
-      set key [lindex [lindex $members $index 0] [expr {3 + $level}]]
-      lappend keyed [list $index [expr {[dict exists $::scan_leaf_arrival $key] ? [dict get $::scan_leaf_arrival $key] : 0.0}]]
-    }
-    set sequence [lmap entry [lsort -real -decreasing -index 1 $keyed] {list [lindex $entry 0] 0}]
-  }
   set result {}
   set position $start
   for {set index 0} {$index < [llength $sequence]} {incr index} {
@@ -397,22 +386,6 @@ proc reorder_scan_chains {block {chain_count ""} {levels {parent leaf}}} {
     lappend traces $trace
   }
   puts "Scan reorder: $chain_count chains traced, [dict size $keys] flops on [dict size $leaf_cache] leaf nets"
-
-  # Mean clock arrival of each leaf at the slow corner, for the order of leaves under a parent
-  set sums [dict create]
-  set counts [dict create]
-  dict for {inst key} $keys {
-    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      set name [lindex $key 2]
-      dict set sums $name [expr {([dict exists $sums $name] ? [dict get $sums $name] : 0.0) + $arrival}]
-      dict incr counts $name
-    }
-  }
-  set ::scan_leaf_arrival [dict create]
-  dict for {name count} $counts {
-    dict set ::scan_leaf_arrival $name [expr {[dict get $sums $name] / $count}]
-  }
 
   # Plan every chain before the first edit, so an error leaves the netlist as it was
   set plans {}

@@ -86,7 +86,7 @@ Each row is one flow run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 6 clock nets held
-   * - cts-gate-clones, trial M (the flow at the commit)
+   * - cts-gate-clones, trial M (the 1.1 candidate, flow of commit e6363b6)
      - 2661a2b
      - 2
      - global routing and repair, on release 1.0's placed database

@@ -69,7 +69,7 @@ The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run
 
 ## Release 1.0.1
 
-Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, keeps the clock tree's wires through the ECO rounds, and balances the routed tree at the port registers. It is built from the branch `release-1.0.1`; commits on `main` after its merge also carry the working flow of release 1.1. The base revision was built by `make final` with the flow of commit 1aa9764 (run routed-1.0.1c): the post-route repair, the hold round, the slew swap and the final report ran from their start with the committed scripts, on the detailed routing of run routed-1.0.1b, whose stages have the same hashes and were not run again. Sign-off run signoff-1.0.1c gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF, and the own checks passed on the same database. The ECO revision at 1.25 ns was built on that base by `make eco` (run eco-1.0.1c: the rounds `eco-timing` and `eco-hold`, then the final report and GDS, each from its start), and sign-off run signoff-eco-1.0.1c gave SIGNOFF PASS; its own checks, the clock wire check among them, passed.
+Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, keeps the clock tree's wires through the ECO rounds, and balances the routed tree at the port registers. The flow of this commit is release 1.0.1's, and `make signoff` rebuilds both revisions from an empty `build/`. The base revision was built by `make final` with the flow of commit 1aa9764 (run routed-1.0.1c): the post-route repair, the hold round, the slew swap and the final report ran from their start with the committed scripts, on the detailed routing of run routed-1.0.1b, whose stages have the same hashes and were not run again. Sign-off run signoff-1.0.1c gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF, and the own checks passed on the same database. The ECO revision at 1.25 ns was built on that base by `make eco` (run eco-1.0.1c: the rounds `eco-timing` and `eco-hold`, then the final report and GDS, each from its start), and sign-off run signoff-eco-1.0.1c gave SIGNOFF PASS; its own checks, the clock wire check among them, passed.
 
 | Base figure | Requirement | Release 1.0.1 (routed-1.0.1c, signoff-1.0.1c) | Release 1.0 |
 |---|---|---|---|
@@ -123,9 +123,9 @@ Earlier layouts of release 1.0.1 and their sign-offs (runs routed-1.0.1 and rout
 
 ## Release 1.1
 
-Release 1.1 builds on release 1.0.1, with the RTL of commit f73d3d7, the testbench and reference model as locked, the locked limits, and the footprint of release 1.0 (pinned outline, pins, pin order and edge spans, checked by the footprint check). It rebuilds the clock tree of `core_clk` and the hold repair of both revisions. Run measure-1.0 measured release 1.0 with the scripts that measure 1.1, and run cts-gate-clones tried twelve clock trees on the placed database of release 1.0 and judged them after the tree and after global routing, with one more run as a power probe. No 1.1 tree has been routed in detail, so every 1.1 figure below is an estimate of the flow before detailed routing. The candidate in the flow at this commit is trial M (commit 2661a2b).
+Release 1.1 builds on release 1.0.1, with the RTL of commit f73d3d7, the testbench and reference model as locked, the locked limits, and the footprint of release 1.0 (pinned outline, pins, pin order and edge spans, checked by the footprint check). It rebuilds the clock tree of `core_clk` and the hold repair of both revisions. Run measure-1.0 measured release 1.0 with the scripts that measure 1.1, and run cts-gate-clones tried twelve clock trees on the placed database of release 1.0 and judged them after the tree and after global routing, with one more run as a power probe. No 1.1 tree has been routed in detail, so every 1.1 figure below is an estimate of the flow before detailed routing. The last candidate, trial M, is the flow of commit e6363b6 (its tree first at commit 2661a2b). The flow of this commit is release 1.0.1's, so `make` here does not build trial M.
 
-| Figure | Release 1.0 (run measure-1.0) | Trial H | Trial M (the flow here) |
+| Figure | Release 1.0 (run measure-1.0) | Trial H | Trial M (commit e6363b6) |
 |---|---|---|---|
 | Register clock pins at SS, mean (spread) | 471.6 ps (157.9 ps) routed; 494.3 ps (124.5 ps) after global routing | 403.4 ps (82.4 ps) after global routing | 410.2 ps (121.5 ps) after global routing |
 | Register clock pins at FF, mean (spread) | 280.4 ps (109.4 ps) routed; 293.1 ps (75.9 ps) after global routing | 258.2 ps (60.3 ps) | 262.6 ps (90.9 ps) |
@@ -141,7 +141,7 @@ The trials above ran on release 1.0's RTL (commit e9dbdfe) and on the flow befor
 
 ## Open items
 
-- Release 1.1 is not routed. No 1.1 figure after detailed routing exists yet, so the aims of 1.1 on the routed layout (mean insertion at register clock pins at most 400 ps at SS, port skew within 62.5 ps, clock-pin slew within 60 ps at TT, setup WNS at least +50 ps at SS after the post-route repair with no endpoint under 50 ps, hold buffers under a third of the flops) are not shown, nor is its sign-off, its ECO revision, its views or its integration notes.
+- Release 1.1 is not routed on this machine. No 1.1 figure after detailed routing exists here, so the aims of 1.1 on the routed layout (mean insertion at register clock pins at most 400 ps at SS, port skew within 62.5 ps, clock-pin slew within 60 ps at TT, setup WNS at least +50 ps at SS after the post-route repair with no endpoint under 50 ps, hold buffers under a third of the flops) are not shown, nor is its sign-off, its ECO revision, its views or its integration notes.
 - Clock power of the 1.1 candidate: 4.42 mW for the clock network on the workload's gate duties after the tree, against 3.55 mW for release 1.0 by the same estimate (run cts-gate-clones, trial M). In trial J, of the same structure, the free registers' own buffers took 0.88 mW, and without them (trial L, a probe) the clock network read 4.08 mW.
 - Hold buffers: 6,735 on 15,191 flops (44.3%) in release 1.0.1's base (run routed-1.0.1c) and 5,997 (39.5%) in release 1.0, over the plan's aim of a third (pending row `hold-buffers`). The post-route repair's lift takes the registers under six leaves about 60 ps earlier, and placed 199 more hold buffers than the repair of run routed-1.0.1b.
 - Port skew margin: the latest `core_clk` port register at sign-off, `gen_lane[0].u_lane.file_wmask[144]`, stands 59.2 ps after the mean at SS in the base (run signoff-1.0.1c) and 59.4 ps in the ECO revision (run signoff-eco-1.0.1c), 3.1 ps inside the ECO revision's 62.5 ps. The post-route repair's lift judges 655 port registers, found as the tree's port-register check finds them, where sign-off counts 683, so it does not see that register.
@@ -175,8 +175,9 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, coverage and lock check through `signoff`, the flow through global placement with its own checks, `signoff run --early` on the placed database, the place check, the footprint check and their bad cases, the scan shift simulation's and the four-state reset simulation's bad cases |
+| `make ci` | the test command: bench, mutants, coverage and lock check through `signoff`, the record check and its bad cases, the flow through global placement with its own checks, `signoff run --early` on the placed database, the place check, the footprint check and their bad cases, the scan shift simulation's and the four-state reset simulation's bad cases |
 | `make bench` | `signoff run signoff/dba_engine.toml --only lock,design,bench,mutants,coverage` |
+| `make record-check`, `make record-check-cases`, `make stage-record` | the two revisions' final stage hashes of this checkout's flow (`make stage-hashes`) against `runs/stage_hashes.txt`, those of the layouts whose figures `runs/signoff.csv` records, so that a flow input changed without a new record fails CI; its bad inputs (a changed record, flow script or ECO setting, no record); and the writing of the record |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make route-repair`, `make route-hold`, `make slew-swap`, `make final` | the flow stages, to GDS; a stage reruns only when the content of its inputs changes |
 | `make place-check`, `make check-cases` | the floorplan and scan check and its bad inputs |
 | `make early` | `signoff run --early` on the placed database |
