@@ -16,6 +16,16 @@ Each row is one flow run that decided something. Timing is at the slow corner in
      - Overflow
      - DRC
      - Area (um2)
+   * - rebuild-1.0.1
+     - 31e0e42 (base to GDS), e1c91dd (ECO rounds and both sign-offs); the same base stage hashes
+     - 2
+     - both revisions from an empty build folder, every stage run; full sign-off of each (signoff-rebuild-1.0.1: SIGNOFF PASS with the record check; signoff-eco-rebuild-1.0.1: SIGNOFF PASS with the record check; every recorded figure equal)
+     - +86.2; +28.0 (1.25 ns)
+     - 0
+     - +7.2; +9.6 (FF, both modes)
+     - 0
+     - 0 from the router; 0 in sign-off
+     - 11,145
    * - routed-1.0.1c
      - 1aa9764 (RTL f73d3d7; stages to detailed routing those of routed-1.0.1b)
      - 2
@@ -309,6 +319,6 @@ Each row is one flow run that decided something. Timing is at the slow corner in
 
 The hold figures are before hold repair, which the flow makes after the clock tree.
 
-Records: ``routed-1.0.1c.rst`` (the base of release 1.0.1 from routed-1.0.1b's detailed routing with the tree balanced at the port registers after routing, how that run's port skew was traced, and its sign-off, SIGNOFF PASS), ``eco-1.0.1c.rst`` (the two ECO rounds on that base, with their sign-off), ``routed-1.0.1b.rst`` (the base of release 1.0.1 laid out again with release 1.0's pins, the changed-net post-route repair and the rule check, with its sign-off), ``eco-1.0.1b.rst`` (the two ECO rounds on that base, with their sign-off), ``routed-1.0.1.rst`` (the base of release 1.0.1 from an empty build, with its hold round), ``signoff-1.0.1.rst`` (its full sign-off, FAIL on routing), ``eco-1.0.1.rst`` (the ECO round on that base: the first run stopped in routing, the mended run and its sign-off, FAIL on routing), ``eco-clock-wires-small.rst`` (the clock nets held through the ECO route, and the clock wire check, on gcd), ``measure-1.0.rst`` (release 1.0 built again from an empty build and measured with the 1.1 scripts), ``cts-gate-clones.rst`` (twelve clock trees and a power probe for release 1.1, judged after the tree and after global routing), ``eco-changed-nets-small.rst`` (the ECO route of the changed nets beside held wires, on ORFS's gcd and on this block), ``rebuild-release.rst`` (the base built again from an empty build, to the post-route repair), ``eco-changed-nets.rst`` (the ECO round routing only the changed nets, stopped), ``trial-pinned-outline.rst`` (the outline of the freeze pinned, to the clock tree), ``routed-release.rst`` (the base revision from an empty build with the RTL of commit e9dbdfe, through every stage to GDS), ``signoff-release.rst`` (its full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-release-paths.txt``), ``eco-release.rst`` (the ECO round at 1.25 ns on that base), ``signoff-eco-release.rst`` (the ECO revision's full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-eco-release-paths.txt``), ``routed-repair.rst`` (post-route repair of clock-pin slew, data slew and hold on extracted wires, every net routed again from its guides, and the slew swap), ``signoff-repair.rst`` (its full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-repair-paths.txt``, written by ``scripts/path_excerpt.py``), ``routed-shared-bay.rst`` (shared SRAM bays, halved M5 straps, balanced clock gates, scan chains reordered by leaf, routed to zero violations), ``signoff-shared-bay.rst`` (its full sign-off), ``routed-clock-leaves.rst`` (the clock leaves moved and split, with its sign-off timing), ``routed-clock-layers.rst`` (the frozen RTL to GDS again, with short supply via stacks and the clock settings), ``signoff-routed-clock-layers.rst`` (its full sign-off), ``signoff-shift-bounds.rst`` (the shift constraints' crossing bounds, timed on the layout of routed-two-lanes), ``routed-two-lanes.rst`` (placement to GDS of the frozen RTL), ``signoff-routed-two-lanes.rst`` (its full sign-off, with every miss), ``placement-no-fences.rst`` and ``route-two-lanes.rst`` (fences removed, global-route layer adjustment), ``cts-two-lanes-hung.rst`` (macro clocks and hold cells), ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter), ``cts-two-lanes.rst`` (macro clock latency and hold) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``routed-1.0.1c.png`` (drawn from the GDS), ``routed-1.0.1b.png`` (drawn from the GDS), ``routed-1.0.1.png`` (drawn from the GDS), ``routed-1.0.1-units.png`` (routed cells by unit) and ``routed-1.0.1-congestion.png`` (the flow's congestion map, scaled down), ``routed-release.png`` (drawn from the GDS), ``routed-release-units.png`` (routed cells by unit) and ``routed-release-congestion.png`` (the flow's congestion map, scaled down), ``routed-repair.png`` (drawn from the GDS) and ``routed-repair-units.png`` (routed cells by unit), ``routed-shared-bay.png`` (drawn from the GDS), ``routed-shared-bay-units.png`` (routed cells by unit with halos and pin edges, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py``) and ``routed-shared-bay-congestion.png`` (the flow's congestion map, scaled down), ``routed-clock-leaves.png``, ``routed-clock-layers.png`` and ``routed-two-lanes.png``, drawn from the GDS by ``scripts/gds_image.py``; ``placement-four-lanes.png``, ``placement-two-lanes.png`` and ``placement-no-fences.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
+Records: ``rebuild-1.0.1.rst`` (both revisions of release 1.0.1 rebuilt from an empty build folder with the flow of this commit, and their sign-offs), ``routed-1.0.1c.rst`` (the base of release 1.0.1 from routed-1.0.1b's detailed routing with the tree balanced at the port registers after routing, how that run's port skew was traced, and its sign-off, SIGNOFF PASS), ``eco-1.0.1c.rst`` (the two ECO rounds on that base, with their sign-off), ``routed-1.0.1b.rst`` (the base of release 1.0.1 laid out again with release 1.0's pins, the changed-net post-route repair and the rule check, with its sign-off), ``eco-1.0.1b.rst`` (the two ECO rounds on that base, with their sign-off), ``routed-1.0.1.rst`` (the base of release 1.0.1 from an empty build, with its hold round), ``signoff-1.0.1.rst`` (its full sign-off, FAIL on routing), ``eco-1.0.1.rst`` (the ECO round on that base: the first run stopped in routing, the mended run and its sign-off, FAIL on routing), ``eco-clock-wires-small.rst`` (the clock nets held through the ECO route, and the clock wire check, on gcd), ``measure-1.0.rst`` (release 1.0 built again from an empty build and measured with the 1.1 scripts), ``cts-gate-clones.rst`` (twelve clock trees and a power probe for release 1.1, judged after the tree and after global routing), ``eco-changed-nets-small.rst`` (the ECO route of the changed nets beside held wires, on ORFS's gcd and on this block), ``rebuild-release.rst`` (the base built again from an empty build, to the post-route repair), ``eco-changed-nets.rst`` (the ECO round routing only the changed nets, stopped), ``trial-pinned-outline.rst`` (the outline of the freeze pinned, to the clock tree), ``routed-release.rst`` (the base revision from an empty build with the RTL of commit e9dbdfe, through every stage to GDS), ``signoff-release.rst`` (its full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-release-paths.txt``), ``eco-release.rst`` (the ECO round at 1.25 ns on that base), ``signoff-eco-release.rst`` (the ECO revision's full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-eco-release-paths.txt``), ``routed-repair.rst`` (post-route repair of clock-pin slew, data slew and hold on extracted wires, every net routed again from its guides, and the slew swap), ``signoff-repair.rst`` (its full sign-off, SIGNOFF PASS, with the worst paths in ``signoff-repair-paths.txt``, written by ``scripts/path_excerpt.py``), ``routed-shared-bay.rst`` (shared SRAM bays, halved M5 straps, balanced clock gates, scan chains reordered by leaf, routed to zero violations), ``signoff-shared-bay.rst`` (its full sign-off), ``routed-clock-leaves.rst`` (the clock leaves moved and split, with its sign-off timing), ``routed-clock-layers.rst`` (the frozen RTL to GDS again, with short supply via stacks and the clock settings), ``signoff-routed-clock-layers.rst`` (its full sign-off), ``signoff-shift-bounds.rst`` (the shift constraints' crossing bounds, timed on the layout of routed-two-lanes), ``routed-two-lanes.rst`` (placement to GDS of the frozen RTL), ``signoff-routed-two-lanes.rst`` (its full sign-off, with every miss), ``placement-no-fences.rst`` and ``route-two-lanes.rst`` (fences removed, global-route layer adjustment), ``cts-two-lanes-hung.rst`` (macro clocks and hold cells), ``trial-four-lanes.rst`` (lane count and the budget loop), ``cts-four-lanes.rst`` (hold, skew and the framer-wait counter), ``cts-two-lanes.rst`` (macro clock latency and hold) and ``placement-two-lanes.rst`` (timing closed at placement, macro orientation open). Pictures: ``routed-1.0.1c.png`` (drawn from the GDS), ``routed-1.0.1b.png`` (drawn from the GDS), ``routed-1.0.1.png`` (drawn from the GDS), ``routed-1.0.1-units.png`` (routed cells by unit) and ``routed-1.0.1-congestion.png`` (the flow's congestion map, scaled down), ``routed-release.png`` (drawn from the GDS), ``routed-release-units.png`` (routed cells by unit) and ``routed-release-congestion.png`` (the flow's congestion map, scaled down), ``routed-repair.png`` (drawn from the GDS) and ``routed-repair-units.png`` (routed cells by unit), ``routed-shared-bay.png`` (drawn from the GDS), ``routed-shared-bay-units.png`` (routed cells by unit with halos and pin edges, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py``) and ``routed-shared-bay-congestion.png`` (the flow's congestion map, scaled down), ``routed-clock-leaves.png``, ``routed-clock-layers.png`` and ``routed-two-lanes.png``, drawn from the GDS by ``scripts/gds_image.py``; ``placement-four-lanes.png``, ``placement-two-lanes.png`` and ``placement-no-fences.png``, made by ``scripts/layout_image.tcl`` and ``scripts/layout_image.py`` from the placed databases.
 
-``signoff.csv`` is generated: ``signoff run signoff/dba_engine.toml --record`` writes it, and the sign-off's ``record`` check compares later runs with it. Its ``dba_engine`` rows were written by run signoff-1.0.1c and its ``dba_engine_eco`` rows by run signoff-eco-1.0.1c (release 1.0.1); the file at commit b20de11 holds release 1.0's rows.
+``signoff.csv`` is generated: ``signoff run signoff/dba_engine.toml --record`` writes it, and the sign-off's ``record`` check compares later runs with it. Its ``dba_engine`` rows were written by run signoff-1.0.1c and its ``dba_engine_eco`` rows by run signoff-eco-1.0.1c (release 1.0.1); the file at commit b20de11 holds release 1.0's rows. ``stage_hashes.txt`` is generated too: ``make stage-record`` writes the final stage hashes of both revisions that the flow gives, and ``make record-check`` compares them with the flow of a checkout. It was written at commit e1c91dd, whose flow built the layouts of run rebuild-1.0.1, whose figures equal those recorded.

@@ -69,7 +69,7 @@ The ECO revision at 1.25 ns is signed off: run signoff-eco-release (`signoff run
 
 ## Release 1.0.1
 
-Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, keeps the clock tree's wires through the ECO rounds, and balances the routed tree at the port registers. The flow of this commit is release 1.0.1's, and `make signoff` rebuilds both revisions from an empty `build/`. The base revision was built by `make final` with the flow of commit 1aa9764 (run routed-1.0.1c): the post-route repair, the hold round, the slew swap and the final report ran from their start with the committed scripts, on the detailed routing of run routed-1.0.1b, whose stages have the same hashes and were not run again. Sign-off run signoff-1.0.1c gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF, and the own checks passed on the same database. The ECO revision at 1.25 ns was built on that base by `make eco` (run eco-1.0.1c: the rounds `eco-timing` and `eco-hold`, then the final report and GDS, each from its start), and sign-off run signoff-eco-1.0.1c gave SIGNOFF PASS; its own checks, the clock wire check among them, passed.
+Release 1.0.1 lays out the RTL of commit f73d3d7 again on release 1.0's outline and pins, keeps the clock tree's wires through the ECO rounds, and balances the routed tree at the port registers. The flow of this commit is release 1.0.1's, and `make signoff` rebuilds both revisions from an empty `build/`: run rebuild-1.0.1 did so and signed them off, SIGNOFF PASS for the base with its record check passed and every figure of `runs/signoff.csv` equal to the rebuild's, and SIGNOFF PASS for the ECO revision, likewise (`runs/rebuild-1.0.1.rst`). The record check (`make record-check`, in CI) holds the flow's stage hashes of both revisions to those of the recorded layouts (`runs/stage_hashes.txt`). The base revision was built by `make final` with the flow of commit 1aa9764 (run routed-1.0.1c): the post-route repair, the hold round, the slew swap and the final report ran from their start with the committed scripts, on the detailed routing of run routed-1.0.1b, whose stages have the same hashes and were not run again. Sign-off run signoff-1.0.1c gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF, and the own checks passed on the same database. The ECO revision at 1.25 ns was built on that base by `make eco` (run eco-1.0.1c: the rounds `eco-timing` and `eco-hold`, then the final report and GDS, each from its start), and sign-off run signoff-eco-1.0.1c gave SIGNOFF PASS; its own checks, the clock wire check among them, passed.
 
 | Base figure | Requirement | Release 1.0.1 (routed-1.0.1c, signoff-1.0.1c) | Release 1.0 |
 |---|---|---|---|
@@ -141,7 +141,7 @@ The trials above ran on release 1.0's RTL (commit e9dbdfe) and on the flow befor
 
 ## Open items
 
-- Release 1.1 is not routed on this machine. No 1.1 figure after detailed routing exists here, so the aims of 1.1 on the routed layout (mean insertion at register clock pins at most 400 ps at SS, port skew within 62.5 ps, clock-pin slew within 60 ps at TT, setup WNS at least +50 ps at SS after the post-route repair with no endpoint under 50 ps, hold buffers under a third of the flops) are not shown, nor is its sign-off, its ECO revision, its views or its integration notes.
+- Release 1.1 is not routed on this machine. No 1.1 figure after detailed routing exists here, so the aims of 1.1 on the routed layout (mean insertion at register clock pins at most 400 ps at SS, port skew within 62.5 ps, clock-pin slew within 60 ps at TT, setup WNS at least +50 ps at SS after the post-route repair with no endpoint under 50 ps, hold buffers under a third of the flops) are not shown, nor is its sign-off, its ECO revision, its views or its integration notes. A base sign-off of trial M built from a clean checkout of commit e6363b6 elsewhere, not run here, was reported to fail on register clock-pin slew at TT: 66.6 ps at `u_hint.hint[59]`, 10 of 15,195 pins over 60 ps, in `func` and `shift`; it read 10,733 um2 of cells, setup slack +116.6 ps and 603,740 um of wire.
 - Clock power of the 1.1 candidate: 4.42 mW for the clock network on the workload's gate duties after the tree, against 3.55 mW for release 1.0 by the same estimate (run cts-gate-clones, trial M). In trial J, of the same structure, the free registers' own buffers took 0.88 mW, and without them (trial L, a probe) the clock network read 4.08 mW.
 - Hold buffers: 6,735 on 15,191 flops (44.3%) in release 1.0.1's base (run routed-1.0.1c) and 5,997 (39.5%) in release 1.0, over the plan's aim of a third (pending row `hold-buffers`). The post-route repair's lift takes the registers under six leaves about 60 ps earlier, and placed 199 more hold buffers than the repair of run routed-1.0.1b.
 - Port skew margin: the latest `core_clk` port register at sign-off, `gen_lane[0].u_lane.file_wmask[144]`, stands 59.2 ps after the mean at SS in the base (run signoff-1.0.1c) and 59.4 ps in the ECO revision (run signoff-eco-1.0.1c), 3.1 ps inside the ECO revision's 62.5 ps. The post-route repair's lift judges 655 port registers, found as the tree's port-register check finds them, where sign-off counts 683, so it does not see that register.
