@@ -97,6 +97,11 @@ Sign-off (run signoff-eco-rebuild-1.0.1)
 
 Each of the 15 figures of ``dba_engine_eco`` in ``runs/signoff.csv`` equals this run's to the digits recorded: cell area 11,148.2 um2, setup WNS +28.016 ps at 1.25 ns, hold WNS +9.621 ps, wire length 580,590 um, power 100.264 mW. Register clock-pin slew at TT read 57.0 ps and the latest ``core_clk`` port register 59.4 ps after the mean at SS (limit 62.5 ps), as in run signoff-eco-1.0.1c. The clock wire check found 3,165 clock nets, 15 of them without a wire in the base, and 0 faults.
 
+Picture
+-------
+
+``scripts/gds_image.py`` drew the rebuilt base's GDS (metals M2 to M9) into a PNG byte-identical to ``routed-1.0.1c.png`` (364,349 bytes, ``cmp`` found no difference), so that picture stands for this run and no copy is committed.
+
 Not run
 -------
 
